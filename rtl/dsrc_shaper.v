@@ -59,8 +59,8 @@ module dsrc_shaper #(
         input integer order;
         begin
             case (order)
-                5: sum_bits = 28;
-                6: sum_bits = 29;
+                5: sum_bits = 27;
+                6: sum_bits = 28;
                 7: sum_bits = 28;
                 8: sum_bits = 29;
                 default: sum_bits = 0;
@@ -72,10 +72,10 @@ module dsrc_shaper #(
         input integer order;
         begin
             case (order)
-                5: sum_feedback = 3670016;
-                6: sum_feedback = 3670016;
-                7: sum_feedback = 3670016;
-                8: sum_feedback = 3145728;
+                5: sum_feedback = 4063232;
+                6: sum_feedback = 4718592;
+                7: sum_feedback = 3932160;
+                8: sum_feedback = 3932160;
                 default: sum_feedback = 0;
             endcase
         end
@@ -86,32 +86,32 @@ module dsrc_shaper #(
         input integer k;
         begin
             case (order * 16 + k)
-                5 * 16 + 1: state_limit = 33554432;
-                5 * 16 + 2: state_limit = 33554432;
-                5 * 16 + 3: state_limit = 33554432;
-                5 * 16 + 4: state_limit = 33554432;
-                5 * 16 + 5: state_limit = 33554432;
-                6 * 16 + 1: state_limit = 41943040;
-                6 * 16 + 2: state_limit = 41943040;
-                6 * 16 + 3: state_limit = 41943040;
-                6 * 16 + 4: state_limit = 41943040;
-                6 * 16 + 5: state_limit = 41943040;
-                6 * 16 + 6: state_limit = 41943040;
-                7 * 16 + 1: state_limit = 41943040;
-                7 * 16 + 2: state_limit = 41943040;
-                7 * 16 + 3: state_limit = 41943040;
-                7 * 16 + 4: state_limit = 41943040;
-                7 * 16 + 5: state_limit = 41943040;
-                7 * 16 + 6: state_limit = 41943040;
-                7 * 16 + 7: state_limit = 41943040;
-                8 * 16 + 1: state_limit = 41943040;
-                8 * 16 + 2: state_limit = 41943040;
-                8 * 16 + 3: state_limit = 25165824;
-                8 * 16 + 4: state_limit = 25165824;
-                8 * 16 + 5: state_limit = 25165824;
-                8 * 16 + 6: state_limit = 25165824;
-                8 * 16 + 7: state_limit = 25165824;
-                8 * 16 + 8: state_limit = 25165824;
+                5 * 16 + 1: state_limit = 25165824;
+                5 * 16 + 2: state_limit = 16777216;
+                5 * 16 + 3: state_limit = 20971520;
+                5 * 16 + 4: state_limit = 25165824;
+                5 * 16 + 5: state_limit = 20971520;
+                6 * 16 + 1: state_limit = 37748736;
+                6 * 16 + 2: state_limit = 20971520;
+                6 * 16 + 3: state_limit = 14680064;
+                6 * 16 + 4: state_limit = 16777216;
+                6 * 16 + 5: state_limit = 16777216;
+                6 * 16 + 6: state_limit = 25165824;
+                7 * 16 + 1: state_limit = 27262976;
+                7 * 16 + 2: state_limit = 25165824;
+                7 * 16 + 3: state_limit = 25165824;
+                7 * 16 + 4: state_limit = 16777216;
+                7 * 16 + 5: state_limit = 20971520;
+                7 * 16 + 6: state_limit = 16777216;
+                7 * 16 + 7: state_limit = 14680064;
+                8 * 16 + 1: state_limit = 25165824;
+                8 * 16 + 2: state_limit = 14680064;
+                8 * 16 + 3: state_limit = 16777216;
+                8 * 16 + 4: state_limit = 23068672;
+                8 * 16 + 5: state_limit = 18874368;
+                8 * 16 + 6: state_limit = 14680064;
+                8 * 16 + 7: state_limit = 16777216;
+                8 * 16 + 8: state_limit = 20971520;
                 default: state_limit = 0;
             endcase
         end
@@ -123,9 +123,31 @@ module dsrc_shaper #(
         begin
             case (order * 16 + k)
                 5 * 16 + 1: state_feedback = 8388608;
+                5 * 16 + 2: state_feedback = 1048576;
+                5 * 16 + 3: state_feedback = 262144;
+                5 * 16 + 4: state_feedback = 270336;
+                5 * 16 + 5: state_feedback = 65536;
                 6 * 16 + 1: state_feedback = 8388608;
+                6 * 16 + 2: state_feedback = 3670016;
+                6 * 16 + 3: state_feedback = 31744;
+                6 * 16 + 4: state_feedback = 131072;
+                6 * 16 + 5: state_feedback = -393216;
+                6 * 16 + 6: state_feedback = -57344;
                 7 * 16 + 1: state_feedback = 8388608;
+                7 * 16 + 2: state_feedback = 983040;
+                7 * 16 + 3: state_feedback = 81920;
+                7 * 16 + 4: state_feedback = 98304;
+                7 * 16 + 5: state_feedback = 65536;
+                7 * 16 + 6: state_feedback = -24576;
+                7 * 16 + 7: state_feedback = 16896;
                 8 * 16 + 1: state_feedback = 8388608;
+                8 * 16 + 2: state_feedback = 20480;
+                8 * 16 + 3: state_feedback = 65536;
+                8 * 16 + 4: state_feedback = 135168;
+                8 * 16 + 5: state_feedback = 16384;
+                8 * 16 + 6: state_feedback = 131072;
+                8 * 16 + 7: state_feedback = 131072;
+                8 * 16 + 8: state_feedback = 65536;
                 default: state_feedback = 0;
             endcase
         end
@@ -138,64 +160,64 @@ module dsrc_shaper #(
             case (order * 32 + index)
                 5 * 32 + 0: sum_term = pack(PLUS, X1, -1);
                 5 * 32 + 1: sum_term = pack(PLUS, X1, -5);
-                5 * 32 + 2: sum_term = pack(PLUS, X2, -2);
-                5 * 32 + 3: sum_term = pack(MINUS, X2, -5);
+                5 * 32 + 2: sum_term = pack(PLUS, X2, -1);
+                5 * 32 + 3: sum_term = pack(MINUS, X2, -8);
                 5 * 32 + 4: sum_term = pack(PLUS, X3, -2);
-                5 * 32 + 5: sum_term = pack(MINUS, X3, -5);
+                5 * 32 + 5: sum_term = pack(PLUS, X3, -5);
                 5 * 32 + 6: sum_term = pack(PLUS, X4, -3);
-                5 * 32 + 7: sum_term = pack(PLUS, X4, -7);
+                5 * 32 + 7: sum_term = pack(PLUS, X4, -4);
                 5 * 32 + 8: sum_term = pack(PLUS, X5, -3);
-                5 * 32 + 9: sum_term = pack(PLUS, X5, -5);
+                5 * 32 + 9: sum_term = pack(MINUS, X5, -9);
                 5 * 32 + 10: sum_term = pack(PLUS, U, -1);
-                5 * 32 + 11: sum_term = pack(MINUS, U, -4);
+                5 * 32 + 11: sum_term = pack(MINUS, U, -6);
                 6 * 32 + 0: sum_term = pack(PLUS, X1, -1);
-                6 * 32 + 1: sum_term = pack(PLUS, X1, -5);
+                6 * 32 + 1: sum_term = pack(MINUS, X1, -5);
                 6 * 32 + 2: sum_term = pack(PLUS, X2, -1);
-                6 * 32 + 3: sum_term = pack(MINUS, X2, -4);
+                6 * 32 + 3: sum_term = pack(PLUS, X2, -4);
                 6 * 32 + 4: sum_term = pack(PLUS, X3, -1);
-                6 * 32 + 5: sum_term = pack(MINUS, X3, -5);
-                6 * 32 + 6: sum_term = pack(PLUS, X4, -2);
-                6 * 32 + 7: sum_term = pack(PLUS, X4, -4);
+                6 * 32 + 5: sum_term = pack(PLUS, X3, -2);
+                6 * 32 + 6: sum_term = pack(PLUS, X4, -1);
+                6 * 32 + 7: sum_term = pack(PLUS, X4, -2);
                 6 * 32 + 8: sum_term = pack(PLUS, X5, -2);
-                6 * 32 + 9: sum_term = pack(PLUS, X5, -5);
-                6 * 32 + 10: sum_term = pack(PLUS, X6, -2);
-                6 * 32 + 11: sum_term = pack(MINUS, X6, -6);
+                6 * 32 + 9: sum_term = pack(PLUS, X5, -3);
+                6 * 32 + 10: sum_term = pack(PLUS, X6, -3);
+                6 * 32 + 11: sum_term = pack(MINUS, X6, -8);
                 6 * 32 + 12: sum_term = pack(PLUS, U, -1);
-                6 * 32 + 13: sum_term = pack(MINUS, U, -4);
+                6 * 32 + 13: sum_term = pack(PLUS, U, -4);
                 7 * 32 + 0: sum_term = pack(PLUS, X1, -1);
-                7 * 32 + 1: sum_term = pack(MINUS, X1, -6);
-                7 * 32 + 2: sum_term = pack(PLUS, X2, -2);
-                7 * 32 + 3: sum_term = pack(PLUS, X2, -3);
-                7 * 32 + 4: sum_term = pack(PLUS, X3, -2);
+                7 * 32 + 1: sum_term = pack(PLUS, X1, -5);
+                7 * 32 + 2: sum_term = pack(PLUS, X2, -1);
+                7 * 32 + 3: sum_term = pack(MINUS, X2, -8);
+                7 * 32 + 4: sum_term = pack(PLUS, X3, -1);
                 7 * 32 + 5: sum_term = pack(PLUS, X3, -3);
-                7 * 32 + 6: sum_term = pack(PLUS, X4, -2);
-                7 * 32 + 7: sum_term = pack(MINUS, X4, -8);
-                7 * 32 + 8: sum_term = pack(PLUS, X5, -2);
-                7 * 32 + 9: sum_term = pack(MINUS, X5, -6);
+                7 * 32 + 6: sum_term = pack(PLUS, X4, 0);
+                7 * 32 + 7: sum_term = pack(MINUS, X4, -5);
+                7 * 32 + 8: sum_term = pack(PLUS, X5, -1);
+                7 * 32 + 9: sum_term = pack(PLUS, X5, -4);
                 7 * 32 + 10: sum_term = pack(PLUS, X6, -2);
-                7 * 32 + 11: sum_term = pack(PLUS, X6, -6);
+                7 * 32 + 11: sum_term = pack(PLUS, X6, -3);
                 7 * 32 + 12: sum_term = pack(PLUS, X7, -3);
-                7 * 32 + 13: sum_term = pack(PLUS, X7, -6);
+                7 * 32 + 13: sum_term = pack(MINUS, X7, -10);
                 7 * 32 + 14: sum_term = pack(PLUS, U, -1);
-                7 * 32 + 15: sum_term = pack(MINUS, U, -4);
+                7 * 32 + 15: sum_term = pack(MINUS, U, -5);
                 8 * 32 + 0: sum_term = pack(PLUS, X1, -1);
-                8 * 32 + 1: sum_term = pack(MINUS, X1, -6);
-                8 * 32 + 2: sum_term = pack(PLUS, X2, -2);
-                8 * 32 + 3: sum_term = pack(PLUS, X2, -3);
-                8 * 32 + 4: sum_term = pack(PLUS, X3, -1);
-                8 * 32 + 5: sum_term = pack(PLUS, X3, -2);
+                8 * 32 + 1: sum_term = pack(PLUS, X1, -5);
+                8 * 32 + 2: sum_term = pack(PLUS, X2, 0);
+                8 * 32 + 3: sum_term = pack(MINUS, X2, -5);
+                8 * 32 + 4: sum_term = pack(PLUS, X3, 0);
+                8 * 32 + 5: sum_term = pack(PLUS, X3, -3);
                 8 * 32 + 6: sum_term = pack(PLUS, X4, 0);
-                8 * 32 + 7: sum_term = pack(PLUS, X4, -4);
+                8 * 32 + 7: sum_term = pack(MINUS, X4, -3);
                 8 * 32 + 8: sum_term = pack(PLUS, X5, 0);
-                8 * 32 + 9: sum_term = pack(PLUS, X5, -4);
+                8 * 32 + 9: sum_term = pack(PLUS, X5, -5);
                 8 * 32 + 10: sum_term = pack(PLUS, X6, -1);
                 8 * 32 + 11: sum_term = pack(PLUS, X6, -2);
-                8 * 32 + 12: sum_term = pack(PLUS, X7, -2);
-                8 * 32 + 13: sum_term = pack(PLUS, X7, -4);
-                8 * 32 + 14: sum_term = pack(PLUS, X8, -2);
-                8 * 32 + 15: sum_term = pack(PLUS, X8, -12);
-                8 * 32 + 16: sum_term = pack(PLUS, U, -2);
-                8 * 32 + 17: sum_term = pack(PLUS, U, -3);
+                8 * 32 + 12: sum_term = pack(PLUS, X7, -1);
+                8 * 32 + 13: sum_term = pack(MINUS, X7, -4);
+                8 * 32 + 14: sum_term = pack(PLUS, X8, -3);
+                8 * 32 + 15: sum_term = pack(PLUS, X8, -4);
+                8 * 32 + 16: sum_term = pack(PLUS, U, -1);
+                8 * 32 + 17: sum_term = pack(MINUS, U, -5);
                 default: sum_term = 0;
             endcase
         end
@@ -208,14 +230,14 @@ module dsrc_shaper #(
         begin
             case ((order * 16 + k) * 4 + index)
                 (5 * 16 + 1) * 4 + 0: state_term = pack(PLUS, U, 0);
-                (5 * 16 + 2) * 4 + 0: state_term = pack(PLUS, X1, -1);
-                (5 * 16 + 2) * 4 + 1: state_term = pack(MINUS, X3, -12);
-                (5 * 16 + 2) * 4 + 2: state_term = pack(MINUS, X3, -15);
-                (5 * 16 + 3) * 4 + 0: state_term = pack(PLUS, X2, -3);
+                (5 * 16 + 2) * 4 + 0: state_term = pack(PLUS, X1, -2);
+                (5 * 16 + 2) * 4 + 1: state_term = pack(MINUS, X3, -13);
+                (5 * 16 + 2) * 4 + 2: state_term = pack(MINUS, X3, -16);
+                (5 * 16 + 3) * 4 + 0: state_term = pack(PLUS, X2, -2);
                 (5 * 16 + 4) * 4 + 0: state_term = pack(PLUS, X3, -3);
-                (5 * 16 + 4) * 4 + 1: state_term = pack(MINUS, X5, -8);
-                (5 * 16 + 4) * 4 + 2: state_term = pack(PLUS, X5, -11);
-                (5 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -5);
+                (5 * 16 + 4) * 4 + 1: state_term = pack(MINUS, X5, -9);
+                (5 * 16 + 4) * 4 + 2: state_term = pack(PLUS, X5, -12);
+                (5 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -4);
                 (6 * 16 + 1) * 4 + 0: state_term = pack(PLUS, U, 0);
                 (6 * 16 + 1) * 4 + 1: state_term = pack(MINUS, X2, -15);
                 (6 * 16 + 1) * 4 + 2: state_term = pack(PLUS, X2, -19);
@@ -224,39 +246,39 @@ module dsrc_shaper #(
                 (6 * 16 + 3) * 4 + 1: state_term = pack(MINUS, X4, -11);
                 (6 * 16 + 3) * 4 + 2: state_term = pack(PLUS, X4, -14);
                 (6 * 16 + 4) * 4 + 0: state_term = pack(PLUS, X3, -3);
-                (6 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -4);
-                (6 * 16 + 5) * 4 + 1: state_term = pack(MINUS, X6, -8);
-                (6 * 16 + 5) * 4 + 2: state_term = pack(PLUS, X6, -11);
-                (6 * 16 + 6) * 4 + 0: state_term = pack(PLUS, X5, -5);
+                (6 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -3);
+                (6 * 16 + 5) * 4 + 1: state_term = pack(MINUS, X6, -10);
+                (6 * 16 + 5) * 4 + 2: state_term = pack(PLUS, X6, -13);
+                (6 * 16 + 6) * 4 + 0: state_term = pack(PLUS, X5, -3);
                 (7 * 16 + 1) * 4 + 0: state_term = pack(PLUS, U, 0);
                 (7 * 16 + 2) * 4 + 0: state_term = pack(PLUS, X1, -2);
                 (7 * 16 + 2) * 4 + 1: state_term = pack(MINUS, X3, -13);
                 (7 * 16 + 2) * 4 + 2: state_term = pack(MINUS, X3, -15);
                 (7 * 16 + 3) * 4 + 0: state_term = pack(PLUS, X2, -3);
-                (7 * 16 + 4) * 4 + 0: state_term = pack(PLUS, X3, -3);
-                (7 * 16 + 4) * 4 + 1: state_term = pack(MINUS, X5, -10);
-                (7 * 16 + 4) * 4 + 2: state_term = pack(MINUS, X5, -13);
-                (7 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -4);
-                (7 * 16 + 6) * 4 + 0: state_term = pack(PLUS, X5, -5);
-                (7 * 16 + 6) * 4 + 1: state_term = pack(MINUS, X7, -8);
-                (7 * 16 + 6) * 4 + 2: state_term = pack(PLUS, X7, -12);
-                (7 * 16 + 7) * 4 + 0: state_term = pack(PLUS, X6, -5);
+                (7 * 16 + 4) * 4 + 0: state_term = pack(PLUS, X3, -4);
+                (7 * 16 + 4) * 4 + 1: state_term = pack(MINUS, X5, -11);
+                (7 * 16 + 4) * 4 + 2: state_term = pack(MINUS, X5, -14);
+                (7 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -3);
+                (7 * 16 + 6) * 4 + 0: state_term = pack(PLUS, X5, -4);
+                (7 * 16 + 6) * 4 + 1: state_term = pack(MINUS, X7, -9);
+                (7 * 16 + 6) * 4 + 2: state_term = pack(PLUS, X7, -13);
+                (7 * 16 + 7) * 4 + 0: state_term = pack(PLUS, X6, -4);
                 (8 * 16 + 1) * 4 + 0: state_term = pack(PLUS, U, 0);
-                (8 * 16 + 1) * 4 + 1: state_term = pack(MINUS, X2, -16);
-                (8 * 16 + 1) * 4 + 2: state_term = pack(MINUS, X2, -20);
-                (8 * 16 + 2) * 4 + 0: state_term = pack(PLUS, X1, -2);
-                (8 * 16 + 3) * 4 + 0: state_term = pack(PLUS, X2, -4);
-                (8 * 16 + 3) * 4 + 1: state_term = pack(MINUS, X4, -11);
-                (8 * 16 + 3) * 4 + 2: state_term = pack(MINUS, X4, -14);
-                (8 * 16 + 4) * 4 + 0: state_term = pack(PLUS, X3, -4);
+                (8 * 16 + 1) * 4 + 1: state_term = pack(MINUS, X2, -15);
+                (8 * 16 + 1) * 4 + 2: state_term = pack(MINUS, X2, -19);
+                (8 * 16 + 2) * 4 + 0: state_term = pack(PLUS, X1, -3);
+                (8 * 16 + 3) * 4 + 0: state_term = pack(PLUS, X2, -3);
+                (8 * 16 + 3) * 4 + 1: state_term = pack(MINUS, X4, -12);
+                (8 * 16 + 3) * 4 + 2: state_term = pack(MINUS, X4, -15);
+                (8 * 16 + 4) * 4 + 0: state_term = pack(PLUS, X3, -3);
                 (8 * 16 + 5) * 4 + 0: state_term = pack(PLUS, X4, -4);
                 (8 * 16 + 5) * 4 + 1: state_term = pack(MINUS, X6, -10);
                 (8 * 16 + 5) * 4 + 2: state_term = pack(MINUS, X6, -12);
                 (8 * 16 + 6) * 4 + 0: state_term = pack(PLUS, X5, -4);
                 (8 * 16 + 7) * 4 + 0: state_term = pack(PLUS, X6, -4);
-                (8 * 16 + 7) * 4 + 1: state_term = pack(MINUS, X8, -7);
-                (8 * 16 + 7) * 4 + 2: state_term = pack(PLUS, X8, -11);
-                (8 * 16 + 8) * 4 + 0: state_term = pack(PLUS, X7, -6);
+                (8 * 16 + 7) * 4 + 1: state_term = pack(MINUS, X8, -8);
+                (8 * 16 + 7) * 4 + 2: state_term = pack(PLUS, X8, -12);
+                (8 * 16 + 8) * 4 + 0: state_term = pack(PLUS, X7, -5);
                 default: state_term = 0;
             endcase
         end
@@ -335,30 +357,32 @@ module dsrc_shaper #(
         end
     endfunction
 
-    // States that the decision feeds
-    function integer fed_states;
+    // State bits that the decision changes
+    function integer select_from;
         input integer order;
-        integer k;
+        input integer k;
+        integer value;
         begin
-            fed_states = 0;
-            for (k = 1; k <= order; k = k + 1) begin
-                if (state_feedback(order, k) != 0) begin
-                    fed_states = fed_states + 1;
-                end
+            value = state_feedback(order, k);
+            select_from = 1;
+            while (value != 0 && value % 2 == 0) begin
+                value = value / 2;
+                select_from = select_from + 1;
+            end
+            if (value == 0 || select_from > state_bits(order)) begin
+                select_from = state_bits(order);
             end
         end
     endfunction
 
-    function integer fed_before;
+    function integer select_before;
         input integer order;
         input integer k_limit;
         integer k;
         begin
-            fed_before = 0;
+            select_before = 0;
             for (k = 1; k < k_limit; k = k + 1) begin
-                if (state_feedback(order, k) != 0) begin
-                    fed_before = fed_before + 1;
-                end
+                select_before = select_before + state_bits(order) - select_from(order, k);
             end
         end
     endfunction
@@ -378,10 +402,10 @@ module dsrc_shaper #(
     localparam integer SUM_PLUS = sum_ones(L) - sum_feedback(L);
     localparam [63:0] SWING_BITS = widen(2 * sum_feedback(L));
 
-    // At least two sign copies of at most 16 selects each, so one buffer level keeps fanout at 8
-    localparam integer FED_BITS = fed_states(L) * W;
-    localparam integer COPIES = (FED_BITS > 16) ? (FED_BITS + 15) / 16 : 2;
-    localparam integer GROUP = (FED_BITS + COPIES - 1) / COPIES;
+    // One sign copy per 16 selects keeps every net at fanout 8 behind one buffer level
+    localparam integer SELECT_BITS = select_before(L, L + 1);
+    localparam integer COPIES = (SELECT_BITS > 16) ? (SELECT_BITS + 15) / 16 : 1;
+    localparam integer GROUP = (SELECT_BITS + COPIES - 1) / COPIES;
 
     genvar k;
     genvar index;
@@ -462,6 +486,8 @@ module dsrc_shaper #(
             localparam integer BASE = (k - 1) * W;
             localparam integer FEEDBACK = state_feedback(L, k);
             localparam integer ONES = state_ones(L, k);
+            localparam integer LOW = select_from(L, k);
+            localparam integer FIRST = select_before(L, k);
             localparam [63:0] HIGH_BITS = widen(state_limit(L, k));
             localparam [63:0] LOW_BITS = widen(-state_limit(L, k));
 
@@ -473,6 +499,16 @@ module dsrc_shaper #(
             wire [W-1:0]       load_value;
             wire               over;
             wire               under;
+            wire [W-1:0]       plus_a;
+            wire [W-1:0]       plus_b;
+            wire [W-1:0]       minus_a;
+            wire [W-1:0]       minus_b;
+            wire [W-1:0]       sum_plus;
+            wire [W-1:0]       sum_minus;
+            wire [W-1:0]       next_plus;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [W-1:0]       next_minus;
+            /* verilator lint_on UNUSEDSIGNAL */
 
             assign x = state[BASE +: W];
             assign operands[W-1:0] = x;
@@ -500,65 +536,39 @@ module dsrc_shaper #(
             assign clamped = x[W-1] ? limit_low : limit_high;
             assign load_value = bank_read[BASE +: W];
 
-            if (FEEDBACK != 0) begin : fed
-                localparam integer FIRST = fed_before(L, k) * W;
+            // Fold the feedback of each decision into the tree constant
+            dsrc_csa_tree #(
+                .COUNT    (COUNT),
+                .WIDTH    (W),
+                .CONSTANT (ONES - FEEDBACK)
+            ) u_plus_tree (
+                .operands (operands),
+                .sum      (plus_a),
+                .carry    (plus_b)
+            );
 
-                wire [W-1:0] plus_a;
-                wire [W-1:0] plus_b;
-                wire [W-1:0] minus_a;
-                wire [W-1:0] minus_b;
-                wire [W-1:0] sum_plus;
-                wire [W-1:0] sum_minus;
-                wire [W-1:0] next_plus;
-                wire [W-1:0] next_minus;
+            dsrc_csa_tree #(
+                .COUNT    (COUNT),
+                .WIDTH    (W),
+                .CONSTANT (ONES + FEEDBACK)
+            ) u_minus_tree (
+                .operands (operands),
+                .sum      (minus_a),
+                .carry    (minus_b)
+            );
 
-                dsrc_csa_tree #(
-                    .COUNT    (COUNT),
-                    .WIDTH    (W),
-                    .CONSTANT (ONES - FEEDBACK)
-                ) u_plus_tree (
-                    .operands (operands),
-                    .sum      (plus_a),
-                    .carry    (plus_b)
-                );
+            assign sum_plus = plus_a + plus_b;
+            assign sum_minus = minus_a + minus_b;
 
-                dsrc_csa_tree #(
-                    .COUNT    (COUNT),
-                    .WIDTH    (W),
-                    .CONSTANT (ONES + FEEDBACK)
-                ) u_minus_tree (
-                    .operands (operands),
-                    .sum      (minus_a),
-                    .carry    (minus_b)
-                );
+            // Load and clamp go into both candidates, the decision selects last
+            assign next_plus = load ? load_value : (flag[k] ? clamped : sum_plus);
+            assign next_minus = load ? load_value : (flag[k] ? clamped : sum_minus);
 
-                assign sum_plus = plus_a + plus_b;
-                assign sum_minus = minus_a + minus_b;
+            // Bits up to the lowest set bit of the feedback constant are equal in both candidates and take no select
+            assign next_state[BASE +: LOW] = next_plus[LOW-1:0];
 
-                // Load and clamp go into both candidates, the decision selects last
-                assign next_plus = load ? load_value : (flag[k] ? clamped : sum_plus);
-                assign next_minus = load ? load_value : (flag[k] ? clamped : sum_minus);
-
-                for (position = 0; position < W; position = position + 1) begin : select
-                    assign next_state[BASE + position] = sign_copy[(FIRST + position) / GROUP] ? next_plus[position] : next_minus[position];
-                end
-            end else begin : free
-                wire [W-1:0] only_a;
-                wire [W-1:0] only_b;
-                wire [W-1:0] sum_only;
-
-                dsrc_csa_tree #(
-                    .COUNT    (COUNT),
-                    .WIDTH    (W),
-                    .CONSTANT (ONES)
-                ) u_tree (
-                    .operands (operands),
-                    .sum      (only_a),
-                    .carry    (only_b)
-                );
-
-                assign sum_only = only_a + only_b;
-                assign next_state[BASE +: W] = load ? load_value : (flag[k] ? clamped : sum_only);
+            for (position = LOW; position < W; position = position + 1) begin : select
+                assign next_state[BASE + position] = sign_copy[(FIRST + position - LOW) / GROUP] ? next_plus[position] : next_minus[position];
             end
         end
     endgenerate
