@@ -1,0 +1,24 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+# Synthesize the RTL: $(call synthesize,FOLDER,SDC,SOURCES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+
+# Print the synthesis result line of a log
+synth_summary = grep -h "FLOW-040" $(1) || true
+
+# Tabulate cells and area by module from the synthesis report: $(call unit_counts,REPORT)
+unit_counts = awk '/^=== /{unit=$$2} /[0-9]+ +[0-9.]+ cells$$/{printf "%-16s %7d cells %10.0f um2\n", unit, $$1, $$2}' $(1)
+
+# Run a layout script
+layout = $(PNR) -exit $(1)
+
+# Prove a netlist equal to the RTL: $(call prove_equal,NETLIST,STAGES,FOLDER,SOURCES)
+prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# Print the tool versions
+tool_versions = $(SYNTH) --version; $(PNR) -version 2>&1 | tail -1; $(EQUIV) --version; $(SIM) --version
