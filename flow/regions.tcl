@@ -1,0 +1,23 @@
+# Unit regions
+
+# Keep the ring node and the loader in the strip under the north band, below the ring pins
+# Their ports have budgets of half a ring period, so timing alone would leave them wherever the placer
+# spreads them, which was the resampler channel. Other cells may still use the strip.
+set ring_left [expr {round((0.25 * $die_width) * $dbu)}]
+set ring_right [expr {round((0.45 * $die_width) * $dbu)}]
+set ring_bottom [expr {round(($resampler_top + 10.0) * $dbu)}]
+set ring_top [expr {round($band_bottom * $dbu) - 1}]
+set region [odb::dbRegion_create $block ring_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $ring_left $ring_bottom $ring_right $ring_top
+set group [odb::dbGroup_create $region ring_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_ring|u_loader)[./]} [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "Ring region: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $members \
+    [expr {$ring_left / double($dbu)}] [expr {$ring_right / double($dbu)}] \
+    [expr {$ring_bottom / double($dbu)}] [expr {$ring_top / double($dbu)}]]

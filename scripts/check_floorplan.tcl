@@ -1,0 +1,225 @@
+# Floorplan and scan target check
+
+source flow/settings.tcl
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach size {256x16 256x32 256x48 256x64} {
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+}
+read_def $::env(FLOW_PLACED)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "Checking $::env(FLOW_PLACED) against the floorplan and scan targets"
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc um {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+# Check utilization at the floorplan, before placement adds buffers
+# The tolerance is one point, because the core is a whole number of rows and sites.
+set area 0.0
+set file [open $::env(FLOW_FLOORPLAN)]
+set inside 0
+while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> cell]} {
+        set master [$db findMaster $cell]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+close $file
+set core [$block getCoreArea]
+set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
+    [format "%.2f%% at the floorplan, target %.0f%% within one point" $utilization [expr {100.0 * $target_utilization}]]
+
+# Check the outline
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+verdict aspect [expr {abs($width / $height - $outline_aspect) <= 0.001}] \
+    [format "die %.2f x %.2f um, ratio %.4f" $width $height [expr {$width / $height}]]
+
+# Check that the north band holds no cell or memory
+set band [expr {round((1.0 - $north_band_share) * [$die dy])}]
+set intruders [lmap inst [$block getInsts] {
+    if {[[$inst getBBox] yMax] <= $band} continue
+    $inst getName
+}]
+verdict north_band [expr {![llength $intruders]}] \
+    [format "%d instances above y = %.2f um %s" [llength $intruders] [um $band] [lrange $intruders 0 4]]
+
+# Check pin sides, and the side pins' height
+set side_top [expr {$side_pin_limit * [$die dy]}]
+set misplaced {}
+set high {}
+set layers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    switch -glob $name {
+        in_* { set side west }
+        out_* { set side east }
+        ring_* { set side north }
+        default { set side south }
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            dict set layers [[$box getTechLayer] getName] 1
+            if {[$box xMin] <= [$die xMin]} {
+                set edge west
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set edge east
+            } elseif {[$box yMax] >= [$die yMax]} {
+                set edge north
+            } else {
+                set edge south
+            }
+            if {$edge ne $side} { lappend misplaced "$name on $edge" }
+            if {$side in {west east} && [$box yMax] > $side_top} { lappend high $name }
+        }
+    }
+}
+verdict pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+verdict side_pin_height [expr {![llength $high]}] \
+    [format "%d west or east pins above %.2f um %s" [llength $high] [um $side_top] [lrange $high 0 4]]
+
+# Check memory orientations: lower rows mirrored with pins up, upper rows upright
+set wrong {}
+set count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr count
+    if {![regexp {(u_[a-z_]+[0-9]*)[./]u_sram$} [$inst getName] -> leaf]} {
+        lappend wrong "[$inst getName] unnamed"
+        continue
+    }
+    set lower [regexp {^u_(hist_even|coef_even|samp_even|table[0-3])$} $leaf]
+    set expected [expr {$lower ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $expected} { lappend wrong "$leaf [$inst getOrient]" }
+}
+verdict memory_orientation [expr {$count == 14 && ![llength $wrong]}] "$count memories, wrong: [lrange $wrong 0 4]"
+
+# Trace the scan chains
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        set iterm [lindex [lmap input [$cell getITerms] {
+            if {![$input isInputSignal] || [[$input getMTerm] getName] ni {A CLK}} continue
+            set input
+        }] 0]
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+
+# Follow a net through buffers to the next scan flop, or else to a scan output
+proc next_flop {net} {
+    global scan_family
+    set queue [list $net]
+    set port ""
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { set port [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
+            if {[string match sg13g2_buf_* $cell]} { lappend queue [[$inst findITerm X] getNet] }
+        }
+    }
+    if {$port ne ""} { return [list port $port] }
+    return {}
+}
+
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $core_chain_count + 1} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set flops {}
+    set end ""
+    while {1} {
+        set step [next_flop $net]
+        if {![llength $step]} { lappend chain_faults "chain $chain broken after [llength $flops] flops"; break }
+        lassign $step kind item
+        if {$kind eq "port"} { set end $item; break }
+        lappend flops $item
+        set net [[$item findITerm Q] getNet]
+        if {[llength $flops] > 100000} { lappend chain_faults "chain $chain loops"; break }
+    }
+    lappend lengths [llength $flops]
+    if {$end ne "" && $end ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at $end" }
+    if {[llength $flops] && [regexp {\.stage1(\$|$)} [[lindex $flops end] getName]]} {
+        lappend chain_faults "chain $chain ends on a synchroniser's first stage"
+    }
+    set domain [expr {$chain == $ring_chain ? "clk_ring" : "clk_core"}]
+    foreach inst $flops {
+        if {[clock_port $inst] ne $domain} {
+            lappend chain_faults "chain $chain holds [$inst getName], not on $domain"
+            break
+        }
+    }
+}
+set scan_count 0
+foreach inst [$block getInsts] {
+    if {[string match $scan_family [[$inst getMaster] getName]]} { incr scan_count }
+}
+set core_lengths [lrange $lengths 0 end-1]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+set stitched [tcl::mathop::+ {*}$lengths]
+verdict chains [expr {![llength $chain_faults]}] "8 chains traced: [join [lrange $chain_faults 0 4] {; }]"
+verdict chain_balance [expr {$spread <= 1}] "core chains of $core_lengths flops, ring chain of [lindex $lengths end]"
+verdict chain_coverage [expr {$stitched == $scan_count}] "$stitched of $scan_count scan flops stitched"
+
+# Check the routing layers and that TopMetal2 is unused
+verdict signal_layers [expr {$signal_layers eq "Metal1-Metal5" && ![dict exists $layers TopMetal1] &&
+    ![dict exists $layers TopMetal2]}] "signals on $signal_layers, pins on [dict keys $layers]"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict set supply_layers [[$box getTechLayer] getName] 1
+        }
+    }
+}
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { dict set supply_pins [[$box getTechLayer] getName] 1 }
+    }
+}
+verdict supply_layers [expr {![dict exists $supply_layers TopMetal2] && [dict keys $supply_pins] eq $supply_pin_layer}] \
+    "grid on [lsort [dict keys $supply_layers]], supply pins on [dict keys $supply_pins]"
+
+puts "$passed passed, $failed failed"
+if {$failed} { exit 1 }

@@ -1,0 +1,34 @@
+#!/bin/bash
+# Continuous integration steps
+
+cd "$(dirname "$0")/.."
+rm -f build/ci_summary.txt
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED after $((SECONDS - start)) s"
+    fi
+}
+
+step "tool versions" make --no-print-directory versions
+step "testbench through sign-off" make --no-print-directory bench
+step "flow through global placement" make --no-print-directory place
+step "placed layout picture" make --no-print-directory picture
+step "equivalence of the placed netlist" make --no-print-directory equiv
+step "early sign-off on the placed layout" make --no-print-directory early
+step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "floorplan check on a high side pin" make --no-print-directory test-check-floorplan
+
+mkdir -p build
+echo "$passed passed, $failed failed" | tee build/ci_summary.txt
+[ "$failed" -eq 0 ]
