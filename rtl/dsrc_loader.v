@@ -272,12 +272,13 @@ module dsrc_loader (
         end
     end
 
-    // Capture mode and ratio at a start, qualified by the synchronised run
+    // Capture mode and ratio at a start, qualified by the synchronised run.
+    // The gate also opens in reset, as in the ring registers.
     wire config_clock;
 
     clock_gate u_config_gate (
         .clock       (clock),
-        .enable      (begin_start),
+        .enable      (begin_start | ~reset_n),
         .test_enable (scan_en),
         .gated_clock (config_clock)
     );

@@ -101,7 +101,6 @@ module dsrc_ring (
     reg [7:0]  frame_address;
     reg        refused;
     reg        tdata_valid;
-    reg [1:0]  clear_pending;
     reg [63:0] tdata;
 
     wire       byte_command;
@@ -133,19 +132,19 @@ module dsrc_ring (
     // Decode the command byte
     assign space = ring_in_data[6:4];
     assign macro = ring_in_data[3:0];
-    assign command_register = (space == 3'd0);
+    assign command_register = (space == 3'd0) & (macro == 4'd0);
     assign command_fir = (space == 3'd1) & ~macro[3];
     assign command_coef = (space == 3'd2) & (macro[3:1] == 3'd0);
     assign command_table = command_fir | command_coef;
 
     // Accept a table frame only when the handshake is free
-    assign table_busy = rc_request | acknowledge | (|clear_pending);
+    assign table_busy = rc_request | acknowledge;
     assign table_accept = byte_command & command_table & ~rc_run & ~table_busy;
     assign table_refuse = byte_command & command_table & (rc_run | table_busy);
     assign command_refuse = byte_command & ~command_register & ~command_table;
 
-    // A new hop byte cuts short an accepted table frame
-    assign truncated = ring_in_frame & active & frame_table;
+    // A new hop byte cuts short the unfinished frame
+    assign truncated = ring_in_frame & active;
 
     assign table_last = byte_data & frame_table & (position == (frame_wide ? 4'd10 : 4'd4));
     assign table_read_launch = byte_address & frame_table & ~frame_write;
@@ -209,8 +208,11 @@ module dsrc_ring (
     wire write_ratio_n;
     wire write_ratio_d;
     wire write_clear;
+    wire write_readonly;
+    wire clear_flags;
     wire run_refuse;
     wire config_refuse;
+    wire clear_refuse;
 
     assign ratio_valid = ((rc_ratio_n == 8'd147) & (rc_ratio_d == 8'd160)) | ((rc_ratio_n == 8'd160) & (rc_ratio_d == 8'd147)) | ((rc_ratio_n == 8'd160) & (rc_ratio_d == 8'd160));
     assign config_valid = (rc_mode != 2'd3) & ratio_valid;
@@ -221,39 +223,45 @@ module dsrc_ring (
     assign write_ratio_n = register_write & ~rc_run & (frame_address == ADDRESS_RATIO_N);
     assign write_ratio_d = register_write & ~rc_run & (frame_address == ADDRESS_RATIO_D);
     assign write_clear = register_write & (frame_address == ADDRESS_CLEAR);
+    assign write_readonly = register_write & (frame_address != ADDRESS_CTRL) & ~write_config & (frame_address != ADDRESS_CLEAR);
+    assign clear_flags = write_clear & (ring_in_data[1] | ring_in_data[2]);
 
-    assign run_refuse = write_ctrl & ring_in_data[0] & ~config_valid;
+    // A start may not overtake a table transfer
+    assign run_refuse = write_ctrl & ring_in_data[0] & ~rc_run & (~config_valid | table_busy);
     assign config_refuse = write_config & rc_run;
+    assign clear_refuse = clear_flags & table_busy;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             rc_run <= 1'b0;
-        end else if (write_ctrl) begin
-            rc_run <= ring_in_data[0] & config_valid;
+        end else if (write_ctrl & ~run_refuse) begin
+            rc_run <= ring_in_data[0];
         end
     end
 
+    // These gates also open in reset, so that a simulation that starts with
+    // the reset already low still clears the flops behind them.
     wire mode_clock;
     wire ratio_n_clock;
     wire ratio_d_clock;
 
     clock_gate u_mode_gate (
         .clock       (clock),
-        .enable      (write_mode),
+        .enable      (write_mode | ~reset_n),
         .test_enable (scan_en),
         .gated_clock (mode_clock)
     );
 
     clock_gate u_ratio_n_gate (
         .clock       (clock),
-        .enable      (write_ratio_n),
+        .enable      (write_ratio_n | ~reset_n),
         .test_enable (scan_en),
         .gated_clock (ratio_n_clock)
     );
 
     clock_gate u_ratio_d_gate (
         .clock       (clock),
-        .enable      (write_ratio_d),
+        .enable      (write_ratio_d | ~reset_n),
         .test_enable (scan_en),
         .gated_clock (ratio_d_clock)
     );
@@ -286,29 +294,18 @@ module dsrc_ring (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             refused <= 1'b0;
-        end else if (table_refuse | command_refuse | truncated | run_refuse | config_refuse) begin
+        end else if (table_refuse | command_refuse | truncated | run_refuse | config_refuse | clear_refuse | write_readonly) begin
             refused <= 1'b1;
         end else if (write_clear & ring_in_data[3]) begin
             refused <= 1'b0;
         end
     end
 
-    // Collect overload and frame error clears for the handshake
-    wire [1:0] clear_request;
+    // Overload and frame error are cleared in the core, through the handshake
+    assign launch_clear = clear_flags & ~table_busy;
 
-    assign clear_request = write_clear ? ring_in_data[2:1] : 2'b00;
-    assign launch_clear = (|clear_pending) & ~rc_request & ~acknowledge;
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            clear_pending <= 2'b00;
-        end else begin
-            clear_pending <= (launch_clear ? 2'b00 : clear_pending) | clear_request;
-        end
-    end
-
-    // Four-phase request to the core
-    // The request is kept up while the core is in reset, so that the transfer completes after it.
+    // Four-phase request to the core. It stays up while the core is in reset,
+    // so that the transfer completes after the reset.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             rc_request <= 1'b0;
@@ -348,7 +345,7 @@ module dsrc_ring (
     always @(posedge command_clock) begin
         if (launch_clear) begin
             rc_kind <= KIND_CLEAR;
-            rc_memory <= {2'b00, clear_pending};
+            rc_memory <= {2'b00, ring_in_data[2:1]};
         end else begin
             rc_kind <= ring_in_data[7] ? KIND_WRITE : KIND_READ;
             rc_memory <= command_coef ? {3'b100, macro[0]} : {1'b0, macro[2:0]};
@@ -370,15 +367,20 @@ module dsrc_ring (
 
     assign tdata_capture = rc_request & acknowledge & (rc_kind == KIND_READ);
 
+    // Opens in reset like the register gates
     clock_gate u_tdata_gate (
         .clock       (clock),
-        .enable      (tdata_capture),
+        .enable      (tdata_capture | ~reset_n),
         .test_enable (scan_en),
         .gated_clock (tdata_clock)
     );
 
-    always @(posedge tdata_clock) begin
-        tdata <= rc_rdata;
+    always @(posedge tdata_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            tdata <= 64'd0;
+        end else begin
+            tdata <= rc_rdata;
+        end
     end
 
     always @(posedge clock or negedge reset_n) begin
@@ -411,7 +413,6 @@ module dsrc_ring (
         endcase
     end
 
-    // TDATA reads as zero while no word is valid
     always @(*) begin
         case (frame_address)
             ADDRESS_CTRL: register_value = {7'd0, rc_run};
@@ -420,7 +421,7 @@ module dsrc_ring (
             ADDRESS_RATIO_D: register_value = rc_ratio_d;
             ADDRESS_STATUS: register_value = status;
             ADDRESS_ID: register_value = ID_VALUE;
-            8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F: register_value = tdata_valid ? tdata_byte : 8'h00;
+            8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F: register_value = tdata_byte;
             default: register_value = 8'h00;
         endcase
     end
