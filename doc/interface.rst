@@ -161,7 +161,7 @@ The source sends frames of eight words in channel order, tags 0 to 7. The conver
 
 The dropped words of rules 1 and 4 set no further flag. A long block of words of one channel therefore sets the flag once and does not stall the link, and the converter picks up again at the next good frame.
 
-``in_ready`` is low while the core is in reset, while the converter is stopped, during the start sequence and while the history cannot take more words. It rises at the earliest once the start sequence (at least 256 cycles) is done.
+``in_ready`` is low while the core is in reset, while the converter is stopped and during the start sequence. While the converter runs, it falls when the source is 56 frames ahead of the oldest word that the converter still needs, and for a few cycles when words wait for the history macros.
 
 
 Output link
@@ -322,7 +322,7 @@ Because the reset values of ``RATIO_N`` and ``RATIO_D`` are 0, you must write a 
 Starting and stopping
 ---------------------
 
-Write ``CTRL.run = 1`` to start. The core sees ``run`` rise a few ``clk_core`` cycles later, captures the mode and ratio, clears its state and, after the start sequence, raises ``in_ready``. ``STATUS.running`` shows the core's state. Write ``CTRL.run = 0`` to stop. The stop reaches the core a few cycles later, and data the converter has taken by then is discarded.
+Write ``CTRL.run = 1`` to start. The core sees ``run`` rise 2 to 3 ``clk_core`` cycles after the write. It starts once the output link is empty and no table transfer is pending, captures the mode and ratio, and clears its state. The start sequence then takes exactly 264 ``clk_core`` cycles, and ``in_ready`` can rise in the cycle after it. ``STATUS.running`` shows the core's state, 2 to 3 ``clk_ring`` cycles late. Write ``CTRL.run = 0`` to stop. The stop reaches the core about 3 ``clk_core`` cycles later, and data the converter has taken by then is discarded.
 
 
 Table loads and readback
@@ -330,11 +330,11 @@ Table loads and readback
 
 The tables and coefficients can be written and read only while ``CTRL.run`` is 0. A table write frame writes one word. A table read frame is posted. Accepting it clears ``STATUS.tdata_valid``, and when the word has come back from the core it is placed in ``TDATA0`` to ``TDATA7`` and ``STATUS.tdata_valid`` is set. Read ``STATUS`` until ``tdata_valid`` is 1, then read ``TDATA``. When the word arrives in the same ``clk_ring`` cycle as a read of ``TDATA7``, the flag is set.
 
-Each table frame, and each ``CLEAR`` write of bit 1 or 2, crosses to the core by a four-phase request and acknowledge, and ``STATUS.table_busy`` is 1 until the handshake has finished. A write of ``CTRL.run = 0`` takes effect in the core a few cycles later. A table request that arrives before the converter has stopped waits for the stop. The next table frame is accepted when its hop byte comes at least the minimum spacing after the last byte of the previous table frame.
-
-Minimum spacing, from the last byte of a table frame to the hop byte of the next: **[to be entered from the ring run]** ``clk_ring`` cycles.
+Each table frame, and each ``CLEAR`` write of bit 1 or 2, crosses to the core by a four-phase request and acknowledge, and ``STATUS.table_busy`` is 1 until the handshake has finished. A table request that arrives before the converter has stopped waits for the stop. The next table frame is accepted when its hop byte comes at least 6 ``clk_ring`` cycles after the last byte of the previous table frame, which leaves 5 idle bytes between them. The testbench's ring run measures this spacing after a FIR write, a coefficient write and a table read. Frames 5 cycles apart are always refused and frames 6 or more cycles apart never are. The figure rests on the five ``clk_core`` cycles in which the FIR and the resampler answer a table access (Gloxinia-DSRC specification, section Crossings).
 
 A table frame that comes sooner finds ``table_busy`` set and is refused, and the table is not changed.
+
+After a core reset, a transfer that was pending during the reset finishes within 7 rising edges of ``clk_ring`` after ``rst_core_n`` rises. A table frame sent before that is refused, because ``table_busy`` is still 1.
 
 
 Refused accesses
@@ -378,7 +378,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset mus
      - After the reset
    * - ``rst_core_n``
      - ``in_ready`` and ``out_valid`` are 0, and an offered word is withdrawn. The ring keeps working. ``STATUS.core_in_reset`` is 1 and ``STATUS.running`` 0. Ring registers keep their values.
-     - With ``CTRL.run`` still 1 the converter starts again by itself, as at a written start. A pending table request or flag clear is completed.
+     - With ``CTRL.run`` still 1 the converter starts again by itself, as at a written start. A pending table request or flag clear is completed (section Table loads and readback).
    * - ``rst_ring_n``
      - ``ring_out_data`` and ``ring_out_frame`` are 0 and no byte is taken or forwarded. The ring registers are 0. ``run`` falls, and the converter stops as at a written stop, keeping a word on offer until it is taken.
      - Bytes are forwarded but ignored until the next byte with ``ring_in_frame`` high. The end of a frame cut by the reset is therefore not taken as a command. The node takes bytes from the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, when the release meets the setup time of the first edge.

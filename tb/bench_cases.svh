@@ -5,7 +5,7 @@ localparam int RATIO_N_LIST [RATIO_COUNT] = '{147, 160, 160};
 localparam int RATIO_D_LIST [RATIO_COUNT] = '{160, 147, 160};
 
 // Delay constants and tolerance in output bits, Filter and shaper coefficients, section Delay measurement
-localparam real DELAY_CONSTANT [3] = '{839.5, 561.5, 422.5};
+localparam real DELAY_CONSTANT [3] = '{838.5, 561.0, 422.5};
 localparam real DELAY_TOLERANCE = 4.0;
 
 // Output words compared after each start in the start and reset tests

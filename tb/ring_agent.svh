@@ -5,7 +5,7 @@ localparam int RING_READ   = 1;
 localparam int RING_ANY    = 2;
 
 // Minimum spacing of table frames in clk_ring cycles, from the last byte of one to the hop byte of the next
-int table_frame_spacing = 8;
+int table_frame_spacing = 6;
 
 // Idle cycles between two table frames at the minimum spacing
 function automatic int table_frame_gap();

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Times are at the slow corner (1.08 V, 125 C) in
+mode ``func`` unless a row says otherwise; hold is at the stage's own corner. A dash means the stage
+does not give the figure. The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-1 (``synthesis_first.rst``)
+     - bff8d36
+     - synthesis
+     - -0.97 ideal, +0.08 estimated
+     - -138.6 ideal
+     - -
+     - -
+     - -
+     - 33,356 cells, 613,010 um2 without memories
+   * - shaper-a, shaper-b (``shaper_loop.rst``)
+     - 9483c91, bff8d36
+     - burst engine placed alone
+     - +0.72, +0.65 (order 7)
+     - 0
+     - -
+     - -
+     - -
+     - 13,580 cells (shaper-b, order 7)
+   * - place-1 (``placement_first.rst``)
+     - 3bb06a5
+     - global route
+     - +0.410
+     - 0
+     - -0.622 ideal clocks
+     - 0
+     - -
+     - 1,422,224 um2 placed, memories included
