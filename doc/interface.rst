@@ -378,7 +378,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset mus
      - After the reset
    * - ``rst_core_n``
      - ``in_ready`` and ``out_valid`` are 0, and an offered word is withdrawn. The ring keeps working. ``STATUS.core_in_reset`` is 1 and ``STATUS.running`` 0. Ring registers keep their values.
-     - With ``CTRL.run`` still 1 the converter starts again by itself, as at a written start. A pending table request or flag clear is completed (section Table loads and readback).
+     - With ``CTRL.run`` still 1 the converter starts again by itself, as at a written start. A pending table request or flag clear is completed (section Table loads and readback). When no table transfer is pending, ``in_ready`` rises at the 270th rising edge of ``clk_core`` after ``rst_core_n`` rises, when the release meets the setup time of the first edge.
    * - ``rst_ring_n``
      - ``ring_out_data`` and ``ring_out_frame`` are 0 and no byte is taken or forwarded. The ring registers are 0. ``run`` falls, and the converter stops as at a written stop, keeping a word on offer until it is taken.
      - Bytes are forwarded but ignored until the next byte with ``ring_in_frame`` high. The end of a frame cut by the reset is therefore not taken as a command. The node takes bytes from the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, when the release meets the setup time of the first edge.

@@ -8,6 +8,10 @@ localparam int RATIO_D_LIST [RATIO_COUNT] = '{160, 147, 160};
 localparam real DELAY_CONSTANT [3] = '{838.5, 561.0, 422.5};
 localparam real DELAY_TOLERANCE = 4.0;
 
+// Rising clk_core edges from a core reset release to the rise of in_ready, with CTRL.run at 1
+// The count is two reset synchroniser stages, two run synchroniser stages, ctl_start, 264 cycles to ctl_running and in_ready.
+localparam int RELEASE_TO_READY_EDGES = 270;
+
 // Output words compared after each start in the start and reset tests
 int compare_words = 24;
 
@@ -265,10 +269,13 @@ task automatic test_mode_ratios(int mode);
     bit ok;
     string name;
     load_mode_tables(mode);
-    sink_set(SINK_ALWAYS);
     for (int r = 0; r < RATIO_COUNT; r++) begin
         name = case_name(mode, RATIO_N_LIST[r], RATIO_D_LIST[r]);
+        sink_set(SINK_GAPS, 60);
+        sink_gap_count = 0;
         play_case(name, mode, RATIO_N_LIST[r], RATIO_D_LIST[r], ok);
+        $display("BENCH %t case %s: out_ready held low %0d times for 100 to 600 cycles", $realtime, name, sink_gap_count);
+        sink_set(SINK_ALWAYS);
         stop_converter();
         play_case({"step_", name}, mode, RATIO_N_LIST[r], RATIO_D_LIST[r], ok);
         stop_converter();

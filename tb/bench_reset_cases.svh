@@ -40,6 +40,27 @@ task automatic core_reset_restart(real length_ns, int first);
     wait (rst_core_n);
 endtask
 
+// Core reset of minimum length, released half a clk_core period before an edge, with the reference offered at once
+// Returns the rising clk_core edge after the release at which in_ready first rises.
+task automatic core_reset_release_at_falling_edge(output int ready_edge);
+    int release_cycle;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    source_queue.delete();
+    source_word_taken = 1'b1;
+    source_reference(0, 32);
+    #(RESET_MIN_NS);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    release_cycle = core_cycle;
+
+    // Sample in_ready at each falling edge, after the rising edge has updated it
+    while (!in_ready && core_cycle - release_cycle < 2 * RELEASE_TO_READY_EDGES) begin
+        @(negedge clk_core);
+    end
+    ready_edge = in_ready ? core_cycle - release_cycle : -1;
+endtask
+
 function automatic real random_ns(real limit_ns);
     return real'(random_below(int'(limit_ns * 1000.0))) / 1000.0;
 endfunction
@@ -91,6 +112,18 @@ task automatic test_resets();
         wait_output(compare_words / 2, 20000, "after a core reset at a random phase");
     end
 
+    step("core reset released at a falling clk_core edge");
+    for (int i = 0; i < 2; i++) begin
+        int ready_edge;
+        #(random_ns(40.0) + 800.0);
+        core_reset_release_at_falling_edge(ready_edge);
+        $display("BENCH %t in_ready rose at rising edge %0d after the core reset release", $realtime, ready_edge);
+        check(ready_edge == RELEASE_TO_READY_EDGES,
+              $sformatf("in_ready rises at rising edge %0d of clk_core after the core reset release, expected %0d",
+                        ready_edge, RELEASE_TO_READY_EDGES));
+        wait_output(compare_words / 2, 20000, "after a core reset released at a falling edge");
+    end
+
     step("ring reset alone in mid-traffic");
     wait_output(compare_words, 20000, "before the ring reset");
     #(random_ns(40.0));
@@ -131,6 +164,42 @@ task automatic test_resets();
     check(out_mismatch_count == 0, $sformatf("%0d output words differ from the model across the resets", out_mismatch_count));
 endtask
 
+// Stop with out_ready held low and a start written straight behind it
+// The start must wait until the held word is taken, and the new run is compared from its first word.
+task automatic stop_and_restart_held(int hold_cycles, int first);
+    bit reached;
+    logic [31:0] held_data;
+    logic [2:0] held_chan;
+
+    // Hold the output while the units are busy
+    sink_set(SINK_HOLD);
+    wait (out_valid);
+    repeat (hold_cycles) @(negedge clk_core);
+    held_data = out_data;
+    held_chan = out_chan;
+
+    // Write the stop and the start in consecutive frames
+    push_register_write(REG_CTRL, 8'h00);
+    push_register_write(REG_CTRL, 8'h01);
+    ring_drain();
+    input_closed = 1'b1;
+    source_flush();
+    source_reference(first, 16);
+    expect_status(8'h01, 8'h00, "STATUS.running while a word of the stopped run is held");
+    repeat (100) @(posedge clk_core);
+    check(out_valid && out_data === held_data && out_chan === held_chan,
+          $sformatf("offered word channel %0d %08h is not held through the stop (now valid %0d, channel %0d, %08h)",
+                    held_chan, held_data, out_valid, out_chan, out_data));
+
+    // Release the output, after which every word belongs to the new run
+    epoch_after_next_accept = 1'b1;
+    sink_set(SINK_RANDOM, 50);
+    wait (!epoch_after_next_accept);
+    status_wait(STATUS_RUNNING, 1'b1, 20, reached);
+    check(reached, "the start written behind the stop does not follow once the held word is taken");
+    wait_output(compare_words, 20000, "after a stop and restart under back-pressure");
+endtask
+
 // Starts at every position of the input frame
 task automatic test_align();
     bit ok;
@@ -159,6 +228,21 @@ task automatic test_align();
         end
         stop_converter();
     end
+
+    // Short holds stop the units in mid-sample and long ones with the queues full
+    step("stops with out_ready held low and a start written at once");
+    source_reference(0, 16);
+    sink_set(SINK_RANDOM, 50);
+    start_converter();
+    wait_output(compare_words / 2, 20000, "before the first held stop");
+    for (int i = 0; i < 4; i++) begin
+        int hold_cycles;
+        hold_cycles = i < 2 ? random_below(40) : 200 + random_below(500);
+        $display("BENCH %t stop after out_ready held low for %0d cycles", $realtime, hold_cycles);
+        stop_and_restart_held(hold_cycles, random_below(8));
+    end
+    sink_set(SINK_ALWAYS);
+    stop_converter();
     check(out_mismatch_count == 0, $sformatf("%0d output words differ from the model across the starts", out_mismatch_count));
 endtask
 

@@ -8,6 +8,7 @@ localparam int SINK_ALWAYS = 0;
 localparam int SINK_PORT   = 1;
 localparam int SINK_RANDOM = 2;
 localparam int SINK_HOLD   = 3;
+localparam int SINK_GAPS   = 4;
 
 int core_cycle = 0;
 
@@ -102,6 +103,13 @@ bit  sink_draining = 1'b0;
 bit  sink_underrun_check = 1'b0;
 int  sink_underrun_count = 0;
 
+// Random ready with long stretches held low
+int  sink_gap_per_mille = 2;
+int  sink_gap_shortest = 100;
+int  sink_gap_longest = 600;
+int  sink_gap_left = 0;
+int  sink_gap_count = 0;
+
 initial begin
     out_ready = 1'b0;
 end
@@ -131,6 +139,17 @@ always @(negedge clk_core) begin
         out_ready = sink_fill < sink_capacity;
     end else if (sink_mode == SINK_RANDOM) begin
         out_ready = random_below(100) < sink_ready_percent;
+    end else if (sink_mode == SINK_GAPS) begin
+        if (sink_gap_left == 0 && random_below(1000) < sink_gap_per_mille) begin
+            sink_gap_left = sink_gap_shortest + random_below(sink_gap_longest - sink_gap_shortest + 1);
+            sink_gap_count++;
+        end
+        if (sink_gap_left > 0) begin
+            sink_gap_left--;
+            out_ready = 1'b0;
+        end else begin
+            out_ready = random_below(100) < sink_ready_percent;
+        end
     end else if (sink_mode == SINK_HOLD) begin
         out_ready = 1'b0;
     end else begin
@@ -144,6 +163,7 @@ task automatic sink_set(int mode, int percent = 100);
     sink_fill = 0;
     sink_draining = 1'b0;
     sink_phase = 0.0;
+    sink_gap_left = 0;
 endtask
 
 // Output monitor state
