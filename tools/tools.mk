@@ -22,3 +22,8 @@ prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Print the tool versions
 tool_versions = $(SYNTH) --version; $(PNR) -version 2>&1 | tail -1; $(EQUIV) --version; $(SIM) --version
+
+# Simulate in four states from unknown registers: $(call simulate,TOP,MODELS,ARGUMENTS)
+# The kit's models run with their timing blocks off, so cells switch in zero time, and the memories take their
+# functional model.
+simulate = $(SIM) sim --top $(1) --threads 4 -nospecify -DFUNCTIONAL $(addprefix -v ,$(2)) $(3)
