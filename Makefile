@@ -9,6 +9,7 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
+PYTHON_EXE ?= python3
 
 OUT := build/flow
 RTL := $(sort $(wildcard rtl/*.v))
@@ -17,9 +18,13 @@ SDC_SHIFT := constraints/dsrc_shift.sdc
 SETUP := flow/setup.tcl flow/settings.tcl
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl
+CTS := flow/cts.tcl flow/scene_report.tcl
+GROUTE := flow/groute.tcl flow/scene_report.tcl
+ROUTE := flow/route.tcl flow/scene_report.tcl
+SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
-.PHONY: all synth floorplan place picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
+.PHONY: all synth floorplan place cts groute route gds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
 
 all: place picture
 
@@ -73,9 +78,70 @@ $(OUT)/place.odb: $(OUT)/place.stamp
 
 place: $(OUT)/place.odb
 
-# Picture of the placed layout
-$(OUT)/place.png: $(OUT)/place.odb flow/picture.tcl
-	FLOW_DEF=$(OUT)/place.def FLOW_IMAGE=$@ $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1
+# Clock trees and repair in both modes at both corners
+$(OUT)/cts.stamp: $(OUT)/place.odb FORCE
+	@scripts/stamp.sh $@ $(OUT)/place.def $(SDC) $(SDC_SHIFT) $(SETUP) $(CTS)
+
+$(OUT)/cts.odb: $(OUT)/cts.stamp
+	@echo "cts: clock trees, setup and hold repair"
+	$(SCENES) FLOW_INPUT_DB=$(OUT)/place.odb $(call layout,flow/cts.tcl) > $(OUT)/cts.log 2>&1 || { tail -30 $(OUT)/cts.log; exit 1; }
+	@scripts/log_check.sh $(OUT)/cts.log
+	@grep -E "^(Gated|Memory clock steps)|CTS-0901" $(OUT)/cts.log
+	@cat $(OUT)/cts.scenes.rpt
+
+cts: $(OUT)/cts.odb
+
+# Global routing, repair, antenna diodes and fill
+$(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
+	@scripts/stamp.sh $@ $(OUT)/cts.def $(SDC) $(SDC_SHIFT) $(SETUP) $(GROUTE)
+
+$(OUT)/groute.odb: $(OUT)/groute.stamp
+	@echo "groute: global routes, repair, antennas and fill"
+	$(SCENES) FLOW_INPUT_DB=$(OUT)/cts.odb $(call layout,flow/groute.tcl) > $(OUT)/groute.log 2>&1 \
+	    || { tail -30 $(OUT)/groute.log; exit 1; }
+	@scripts/log_check.sh $(OUT)/groute.log
+	@grep -E "GRT-9038|GRT-0018|RSZ-0032|Inserted .* diodes" $(OUT)/groute.log | tail -6
+	@cat $(OUT)/groute.scenes.rpt
+
+groute: $(OUT)/groute.odb
+
+# Detailed routing
+$(OUT)/route.stamp: $(OUT)/groute.odb FORCE
+	@scripts/stamp.sh $@ $(OUT)/groute.def $(SDC) $(SDC_SHIFT) $(SETUP) $(ROUTE)
+
+$(OUT)/route.odb: $(OUT)/route.stamp
+	@echo "route: detailed routing and extracted timing"
+	$(SCENES) FLOW_INPUT_DB=$(OUT)/groute.odb $(call layout,flow/route.tcl) > $(OUT)/route.log 2>&1 \
+	    || { tail -30 $(OUT)/route.log; exit 1; }
+	@scripts/log_check.sh $(OUT)/route.log
+	@grep -E "DRT-0199|violations|antenna" $(OUT)/route.log | tail -6
+	@cat $(OUT)/route.scenes.rpt
+
+route: $(OUT)/route.odb
+
+# GDS from the routed DEF
+$(OUT)/dsrc.gds: $(OUT)/route.odb scripts/stream_gds.py
+	@echo "gds: stream-out of the routed layout"
+	$(PYTHON_EXE) scripts/stream_gds.py $(OUT)/route.def $@ > $(OUT)/gds.log 2>&1 || { tail -20 $(OUT)/gds.log; exit 1; }
+	@cat $(OUT)/gds.log
+
+gds: $(OUT)/dsrc.gds
+
+# Whole sign-off of the routed layout, both modes at every corner
+signoff: $(OUT)/dsrc.gds
+	signoff run signoff/dsrc.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks
+
+# Checks that the sign-off command does not make, on the same build
+own-checks: $(OUT)/dsrc.gds
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(OUT)/route.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+# Pictures of the placed and routed layouts
+$(OUT)/%.png: $(OUT)/%.odb flow/picture.tcl
+	FLOW_DEF=$(OUT)/$*.def FLOW_IMAGE=$@ $(VIEWER) flow/picture.tcl > $(OUT)/$*_picture.log 2>&1
 
 picture: $(OUT)/place.png
 
@@ -110,12 +176,104 @@ test-check-floorplan: $(OUT)/place.odb
 	grep -q "FAIL side_pin_height" $(OUT)/cases/pin_above_limit.log
 	@echo "check-floorplan rejects the high side pin, as it must"
 
+# Model self-test, and the committed vectors against a fresh generation
+model:
+	python3 model/test_model.py
+	python3 model/make_vectors.py
+	git diff --exit-code --stat -- tests/cases
+
 # Testbench through the sign-off command
 bench:
-	signoff run signoff/dsrc.toml --only lock,design,bench
+	signoff run signoff/dsrc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 ci:
 	scripts/ci.sh
 
 clean:
 	rm -rf $(OUT)
+
+# Scan shift, unknown-state and clock checks
+CHECKS := build/checks
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(foreach size,256x16 256x32 256x48 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck clock-report test-clock-report
+
+# Placed netlist and the chain lengths of the layout
+$(CHECKS)/scan/chains.f: $(OUT)/place.odb scripts/scan_netlist.tcl
+	@echo "scan-shift: netlist and chains of the placed layout"
+	mkdir -p $(CHECKS)/scan
+	FLOW_INPUT_DB=$(OUT)/place.odb CHECK_OUT=$(CHECKS)/scan $(call layout,scripts/scan_netlist.tcl) \
+	    > $(CHECKS)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS)/scan/netlist.log; echo "scan_shift: FAIL, no netlist"; exit 1; }
+	@grep "^scan_netlist:" $(CHECKS)/scan/netlist.log
+
+# Scan shift through every chain of the placed netlist
+scan-shift: $(CHECKS)/scan/chains.f
+	set +e; $(call simulate,scan_shift_tb,$(KIT_MODELS),-f $< $(SCAN_BENCH) $(CHECKS)/scan/dsrc_placed.v) 2>&1 \
+	    | tee $(CHECKS)/scan/shift.log; scripts/sim_verdict.sh scan_shift $(CHECKS)/scan/shift.log $${PIPESTATUS[0]}
+
+# Scan shift on a netlist whose clock gates ignore scan_en
+test-scan-shift: $(CHECKS)/scan/chains.f
+	mkdir -p $(CHECKS)/cases/scan_gates_off
+	tclsh tests/cases/scan_gates_off/tie_test_enables.tcl $(CHECKS)/scan/dsrc_placed.v \
+	    $(CHECKS)/cases/scan_gates_off/dsrc_placed.v
+	set +e; $(call simulate,scan_shift_tb,$(KIT_MODELS),-f $< $(SCAN_BENCH) $(CHECKS)/cases/scan_gates_off/dsrc_placed.v) \
+	    > $(CHECKS)/cases/scan_gates_off/shift.log 2>&1; \
+	    ! scripts/sim_verdict.sh scan_shift $(CHECKS)/cases/scan_gates_off/shift.log $$?
+	grep -E "^scan_shift: (chain [0-9]+:|FAIL)" $(CHECKS)/cases/scan_gates_off/shift.log
+	@echo "scan-shift rejects the netlist whose clock gates ignore scan_en, as it must"
+
+# Four-state simulation of the RTL through both resets
+xcheck:
+	mkdir -p $(CHECKS)/xcheck
+	set +e; $(call simulate,xcheck_tb,$(KIT_MODELS),$(XCHECK_BENCH) $(RTL)) 2>&1 \
+	    | tee $(CHECKS)/xcheck/xcheck.log; scripts/sim_verdict.sh xcheck $(CHECKS)/xcheck/xcheck.log $${PIPESTATUS[0]}
+
+# Four-state simulation with an output valid flag that keeps its value in reset
+test-xcheck:
+	mkdir -p $(CHECKS)/cases/xcheck_valid_reset
+	tclsh tests/cases/xcheck_valid_reset/drop_valid_reset.tcl rtl/dsrc_output.v \
+	    $(CHECKS)/cases/xcheck_valid_reset/dsrc_output.v
+	set +e; $(call simulate,xcheck_tb,$(KIT_MODELS),$(XCHECK_BENCH) $(filter-out rtl/dsrc_output.v,$(RTL)) \
+	    $(CHECKS)/cases/xcheck_valid_reset/dsrc_output.v) > $(CHECKS)/cases/xcheck_valid_reset/xcheck.log 2>&1; \
+	    ! scripts/sim_verdict.sh xcheck $(CHECKS)/cases/xcheck_valid_reset/xcheck.log $$?
+	grep -E "^xcheck: (.* unknown|FAIL)" $(CHECKS)/cases/xcheck_valid_reset/xcheck.log
+	@echo "xcheck rejects the output valid flag without reset, as it must"
+
+# Clock trees of the latest layout, in both modes at both corners
+CLOCK_DB = $(firstword $(wildcard $(OUT)/route.odb $(OUT)/cts.odb) $(OUT)/place.odb)
+
+clock-report:
+	@echo "clock-report: $(CLOCK_DB)"
+	mkdir -p $(CHECKS)/clock
+	@failed=0; \
+	for run in func:$(SDC) shift:$(SDC_SHIFT); do \
+	    mode=$${run%%:*}; \
+	    for corner in slow fast; do \
+	        name=$(CHECKS)/clock/$${mode}_$$corner; \
+	        CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$${run#*:} CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$$name.rpt \
+	            $(call layout,scripts/clock_report.tcl) > $$name.log 2>&1 || failed=$$((failed + 1)); \
+	        grep "^clock_report: $$mode $$corner:" $$name.log || true; \
+	        [ -f $$name.rpt ] && cat $$name.rpt; \
+	        grep -E "^clock_report: (PASS|FAIL)" $$name.log || echo "clock_report: FAIL, $$mode $$corner did not finish (log $$name.log)"; \
+	    done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "clock_report: PASS in both modes at both corners"; \
+	else echo "clock_report: FAIL, $$failed of 4 mode and corner runs failed"; exit 1; fi
+
+# Clock report on the latest tree with one west link register clocked late
+test-clock-report:
+	@[ "$(CLOCK_DB)" != "$(OUT)/place.odb" ] || { echo "clock_report: FAIL, the case needs a layout with a clock tree"; exit 1; }
+	mkdir -p $(CHECKS)/cases/clock_port_skew
+	FLOW_INPUT_DB=$(CLOCK_DB) FLOW_SDC=$(SDC) CASE_OUT=$(CHECKS)/cases/clock_port_skew/layout.odb \
+	    $(call layout,tests/cases/clock_port_skew/delay_port_register.tcl) > $(CHECKS)/cases/clock_port_skew/case.log 2>&1
+	! CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(SDC) CLOCK_DB=$(CHECKS)/cases/clock_port_skew/layout.odb \
+	    CLOCK_REPORT=$(CHECKS)/cases/clock_port_skew/func_slow.rpt $(call layout,scripts/clock_report.tcl) \
+	    > $(CHECKS)/cases/clock_port_skew/func_slow.log 2>&1
+	grep -E "^clock_report: (func slow: fault|FAIL)" $(CHECKS)/cases/clock_port_skew/func_slow.log
+	grep -q "west link registers .* off the mean" $(CHECKS)/cases/clock_port_skew/func_slow.log
+	@echo "clock-report rejects the late west link register, as it must"

@@ -78,4 +78,6 @@ if {$resampler_top > $band_bottom} {
 }
 
 # Cut the rows under and beside the memories
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Rows keep 3 um from a memory's top and bottom edges. A flipped row 2 um above a memory puts its NWell 1.79 um from
+# the memory's, and sign-off, which reads the memory as a black box with floating wells, holds that gap to NW.b1 (1.8 um).
+cut_rows -halo_width_x 2.0 -halo_width_y 3.0

@@ -26,3 +26,18 @@ set ring_chain 7
 
 # Placement
 set placement_density 0.60
+
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set memory_clock_lead 0.4
+
+# Repair behind the tree
+set hold_margin 0.1
+
+# Routing capacity
+# Metal2 takes most pin access, and crowding it slows detailed routing most. Heavier cuts overflow the few
+# gaps through the memory rows, where vertical wires have only Metal2 and Metal4.
+set route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,10 +12,16 @@ foreach size $memories {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
 }
 
-# Read the slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Read the slow corner, and the fast one for the stages behind the tree
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach size $memories {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    lappend slow_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+set scenes [info exists ::env(FLOW_SCENES)]
+foreach lib [expr {$scenes ? [concat $slow_libs $fast_libs] : $slow_libs}] {
+    read_liberty $lib
 }
 
 # Keep latches, tri-states and flops without a scan input out of repair
@@ -29,7 +35,20 @@ if {[info exists ::env(FLOW_NETLIST)]} {
 } else {
     read_db $::env(FLOW_INPUT_DB)
 }
-if {[info exists ::env(FLOW_SDC)]} {
+
+# Read the constraints
+# Behind the tree both modes are timed at both corners in one session, so that repairs see the shift paths too.
+proc read_modes {} {
+    read_sdc -mode func $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
+}
+if {$scenes} {
+    read_modes
+    define_scene func_slow -mode func -liberty $slow_libs
+    define_scene func_fast -mode func -liberty $fast_libs
+    define_scene shift_slow -mode shift -liberty $slow_libs
+    define_scene shift_fast -mode shift -liberty $fast_libs
+} elseif {[info exists ::env(FLOW_SDC)]} {
     read_sdc $::env(FLOW_SDC)
 }
 

@@ -21,6 +21,7 @@ step() {
 }
 
 step "tool versions" make --no-print-directory versions
+step "model self-test and vectors" make --no-print-directory model
 step "testbench through sign-off" make --no-print-directory bench
 step "flow through global placement" make --no-print-directory place
 step "placed layout picture" make --no-print-directory picture
@@ -28,6 +29,10 @@ step "equivalence of the placed netlist" make --no-print-directory equiv
 step "early sign-off on the placed layout" make --no-print-directory early
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "floorplan check on a high side pin" make --no-print-directory test-check-floorplan
+step "scan shift through every chain" make --no-print-directory scan-shift
+step "scan shift with the clock gates off scan_en" make --no-print-directory test-scan-shift
+step "unknown outputs after reset" make --no-print-directory xcheck
+step "unknown outputs with out_valid out of reset" make --no-print-directory test-xcheck
 
 mkdir -p build
 echo "$passed passed, $failed failed" | tee build/ci_summary.txt

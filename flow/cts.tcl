@@ -1,0 +1,83 @@
+# Clock trees of dsrc
+
+source flow/setup.tcl
+source flow/settings.tcl
+source flow/scene_report.tcl
+set out $::env(FLOW_OUT)
+set block [ord::get_db_block]
+
+# Build the trees
+# The kit's Liberty limits every net to a fanout of 8, clock nets included, so leaf clusters hold eight sinks at most.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Buffer the gated clocks that got no tree
+# The tree builder leaves a clock gate with only a few registers driving them directly, and sign-off wants a tree there.
+set lone_gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_sdfrbp_* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {$direct} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name gated_clock_buffer \
+            -net_name gated_clock
+        incr lone_gates
+    }
+}
+puts "Gated clocks buffered: $lone_gates"
+
+# Move the memory clock pins up the tree
+# Each step takes the pin from its leaf net to the net that feeds that leaf's buffer, about one buffer delay earlier.
+# This helps the memory read paths and the hold into the memories. It stops at the planned lead or at a full net.
+set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set moved 0
+foreach inst $memories {
+    set clock_pin [$inst findITerm A_CLK]
+    set sram_pin [get_pins [$inst getName]/A_CLK]
+    set leaf_arrival [get_property $sram_pin arrival_max_rise]
+    while {1} {
+        set net [$clock_pin getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set buffer [$driver getInst]
+        set feed [[$buffer findITerm A] getNet]
+        if {[llength [$feed getITerms]] - 1 >= $clock_cluster_size} break
+        set next_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        if {$leaf_arrival - $next_arrival > $memory_clock_lead} break
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        incr moved
+    }
+    puts [format "%-40s clock %.3f ns early" [$inst getName] [expr {$leaf_arrival - [get_property $sram_pin arrival_max_rise]}]]
+}
+puts "Memory clock steps: $moved"
+
+# Read the constraints again against the built tree
+# Port delays count from the mean clock arrival, which is known only now.
+set ::clock_tree_built 1
+read_modes
+
+# Repair setup and hold in both modes at both corners
+# The hold margin is for the memories, whose hold times at the slow corner are large.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_scenes $out/cts
+
+# Save
+write_db $out/cts.odb
+write_def $out/cts.def
+write_verilog $out/cts.v

@@ -1,0 +1,17 @@
+name,figure,value
+dsrc,bench_out_bits_per_kcycle,969
+dsrc,bench_workload_end_ns,1.68922e+06
+dsrc,bench_workload_start_ns,1.22846e+06
+dsrc,cell_area_um2,814691
+dsrc,core_area_um2,3.27171e+06
+dsrc,die_area_um2,3.35352e+06
+dsrc,excepted_endpoints,710
+dsrc,exceptions,13
+dsrc,hold_slack_ns,0.031261
+dsrc,max_delays_ns,7.272
+dsrc,period_ns,7.272
+dsrc,power_mw,24.1829
+dsrc,setup_slack_ns,0.779261
+dsrc,synth_cells,33342
+dsrc,timed_endpoints,36738
+dsrc,wire_length_um,2.66241e+06
