@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL. None of them has been run on a netlist yet, and there is no routed timing and no full sign-off run yet, so the last column says what each row still waits for.
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -20,61 +20,61 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - high
      - One delay per mode, set by 147/160. The other ratios start the resampler position earlier, and the same family runs as 160/160.
      - Runs ``mode0``, ``mode1`` and ``mode2``, delay in output bits on every channel for each ratio
-     - Pass on the RTL, every channel within 4 output bits of its mode's constant. Gate level to run.
+     - Pass on the RTL, every channel within 4 output bits of its mode's constant. Pass at gate level too (signoff-2).
    * - 2
      - The first word taken after a start or core reset can be channel 5, so channels 0 to 4 start a frame later, and the skew changes at every start.
      - high
      - Frames of eight words in channel order. At each start, words are dropped until the first channel-0 word.
      - Run ``align``, a start at each position in the frame, by ``CTRL.run`` and by a core reset
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 3
      - ``rst_ring_n`` falls after the core's first synchroniser stage has seen a table request. The reset clears address and data, and the core writes 0 to table 0, address 0.
      - high
      - The held command, address and data registers have no reset. Only request and acknowledge are cleared.
      - Run ``handshake``, each reset in every cycle of a table write and read, then a full readback
-     - Pass on the RTL (503 trials). Gate level to run.
+     - Pass on the RTL (503 trials). Pass at gate level too (signoff-2).
    * - 4
      - Scan flop setup (0.35 ns) and loaded clock to output (0.52 ns) leave 5.7 ns for the shaper loop, not 5.9. Clamp, load and decision selects in series add about 0.8 ns, and one sign flop for 32 loads breaks the fanout limit of 8.
      - medium
      - The sum tree reads the flops directly, load and clamp enter through the two candidates and the decision select is the last gate. Bits at or below the lowest set bit of a feedback constant take no select, so at order 7 the decision drives 76 select bits, not about 200, from 5 sign flop copies of at most 16 selects each, with one buffer level.
      - Placed timing at the slow corner (``make place``), and sign-off's electrical check for fanout
-     - Loop slack +0.64 ns at placement with ideal clocks. Routed timing and the electrical check to run.
+     - Loop slack +0.64 ns at placement with ideal clocks. Routed, the slow-corner setup slack is +0.982 ns overall and the electrical check finds no net over fanout 8 (signoff-2).
    * - 5
      - A read frame right after another arrives before the acknowledge has loaded the data register, so the previous word is returned. A core reset leaves the old word.
      - medium
      - Valid flag on the table data, cleared when a read is accepted. Table reads are refused while running.
      - Run ``ring``, back-to-back read frames and a read across a core reset
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 6
      - A source sends 128 words of channel 0. Its buffer fills, ``in_ready`` stays low, and the burst engine waits for channel 1 for ever.
      - medium
      - Frame order is the link rule. Words out of order are dropped and flagged, and the link does not stall on them.
      - Run ``faults``, a long block of one channel, flag set, no hang, recovery at the next good frame
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 7
      - A clamp event on channel 2's bit 31 is flagged in the swap cycle and clamps channel 3's bit 0, while channel 2 resumes above its limit.
      - high
      - Clamp flags come from the state used in the next cycle, which at a swap is the incoming channel's.
      - Run ``overload``, clamp event at bit 31 of a burst, quiet neighbours match the model
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 8
      - In DSD64 the window moves 4 bits a sample, so after a start a slice can hold 4 old and 4 new bits, and no table entry gives the old bits zero weight.
      - medium
      - Window bits from before the start are forced to the idle pattern 0x69 ahead of the table address.
      - Run ``mode0``, output bit-exact against the model from the first word after each start
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 9
      - The single-port SRAM views have ``A_DLY`` only, so a wrapper that names ``B_DLY`` fails to elaborate.
      - low
      - ``A_DLY`` tied to 1, and the BIST inputs, ``A_BIST_EN`` included, held inactive.
      - First synthesis (``runs/synthesis_first.rst``), and sign-off's macro check
-     - The wrappers elaborate and all 14 macros are placed. The macro check to run.
+     - The wrappers elaborate, all 14 macros are placed, and the macro check passes (signoff-2).
    * - 10
      - With ``scan_en`` held constant in both modes, sign-off rejects the enable as unconstrained, and the scan enable tree of about 5,000 loads goes untimed.
      - high
      - ``scan_en`` is held at 0 in ``func`` only. In ``shift`` only ``test_mode`` is held, and ``scan_en`` is a timed port with its own buffer tree.
      - Early sign-off on the placed layout (``make early``), then sign-off timing in both modes
-     - The early constrained check passes. Sign-off timing in both modes to run.
+     - The early constrained check passes, and sign-off times both modes at every corner with the scan enable tree built (signoff-2).
    * - 11
      - A west or east pin at y = 1,000 um is in revision A's southern 80% (1,072 um) but not in revision B's (965 um), and revision B may not move it.
      - high
@@ -86,22 +86,22 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - medium
      - Each channel is sized from its unit's synthesized area at 45%. The resampler channel came out 361.28 um high for 13,917 cells.
      - Density map and global-route overflow of the first placement (``make place``)
-     - Resampler channel 49.0%, FIR channel 39.5%, no global-route overflow. Detailed routing to run.
+     - Resampler channel 49.0%, FIR channel 39.5%, no global-route overflow. Detailed routing ends with no violation (route-1).
    * - 13
      - A table write frame arrives while the ring-to-core handshake is still busy, or just after a core reset has removed an acknowledge, and the write is lost without a sign.
      - high
      - Fixed. A table request pends across a core reset and completes after it. A table frame closer than the specified spacing of 6 ``clk_ring`` cycles is refused and sets ``STATUS.refused``.
      - Runs ``ring`` (measured spacing, frames too close, writes and reads across a core reset) and ``handshake``
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 14
      - A ring reset ends in the middle of a frame, and the node takes the next data byte as a command.
      - high
      - Fixed. ``ring_in_frame`` is high with the hop byte only, and the command fixes the frame length. After a ring reset, bytes are ignored until the next ``ring_in_frame``.
      - Runs ``ring`` (a ring reset ending in mid-frame, a frame at the first edge after it) and ``resets``
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).
    * - 15
      - A stop withdraws a word that ``out_valid`` is offering, or the word stays in the skid buffer and leaks into the next run.
      - high
      - Fixed. Only a core reset withdraws ``out_valid``. An offered word is held across a stop until it is taken, the rest is discarded, and the next start waits until the output is empty.
      - Run ``faults``, a stop with a word on offer and a start written before it is taken
-     - Pass on the RTL. Gate level to run.
+     - Pass on the RTL. Pass at gate level too (signoff-2).

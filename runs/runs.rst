@@ -44,3 +44,30 @@ does not give the figure. The record of each run is the file named in the first 
      - 0
      - -
      - 1,422,224 um2 placed, memories included
+   * - route-1 (``signoff_first.rst``)
+     - 271d348
+     - GDS
+     - +0.837 flow estimate
+     - 0
+     - +0.052 (fast)
+     - 0 edges short of tracks
+     - 0 router
+     - 44.8% utilization
+   * - signoff-1 (``signoff_first.rst``)
+     - layout of route-1 before its last two fixes
+     - whole sign-off, FAIL
+     - +0.666
+     - 0
+     - +0.066 (fast)
+     - -
+     - 456 (NW.b1)
+     - 811,113 um2 of cells
+   * - signoff-2 (``signoff_first.rst``)
+     - 271d348
+     - whole sign-off, PASS
+     - +0.982 setup, +0.779 recovery
+     - 0
+     - +0.031 (fast)
+     - -
+     - 0
+     - 814,691 um2 of cells, 44.8%

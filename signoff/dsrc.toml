@@ -103,3 +103,11 @@ scheme = "qualified"
 from = ["u_loader.rc_rdata*"]
 gated_by = ["u_ring.u_acknowledge_sync.stage2*"]
 reason = "read data is held stable while the acknowledge is high, and the ring takes it behind the synchronised acknowledge"
+
+# Size
+# The customer's requirements plan about 32,000 cells, half the planned size in the locked limits, so the
+# netlist is also held to 1.5 times the requirement's figure.
+
+[[goal]]
+figure = "logic_cells"
+max = 48000
