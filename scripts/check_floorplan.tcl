@@ -221,5 +221,5 @@ foreach bterm [$block getBTerms] {
 verdict supply_layers [expr {![dict exists $supply_layers TopMetal2] && [dict keys $supply_pins] eq $supply_pin_layer}] \
     "grid on [lsort [dict keys $supply_layers]], supply pins on [dict keys $supply_pins]"
 
-puts "$passed passed, $failed failed"
+puts "check_floorplan: $passed of [expr {$passed + $failed}] targets hold"
 if {$failed} { exit 1 }
