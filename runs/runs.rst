@@ -71,3 +71,12 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - 814,691 um2 of cells, 44.8%
+   * - release-1 (``signoff_first.rst``)
+     - 271d348, clean clone
+     - make signoff, PASS
+     - +0.982 setup, +0.779 recovery
+     - 0
+     - +0.031 (fast)
+     - -
+     - 0
+     - same routed DEF as route-1, byte for byte

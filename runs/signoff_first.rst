@@ -114,6 +114,16 @@ The verdict of signoff-2 was SIGNOFF PASS: 29 checks passed, and ``frozen``, ``r
 ``levels`` and ``faults`` had nothing to judge. Excerpts of its report are in
 ``doc/signoff_excerpts/signoff-2.txt``.
 
+release-1
+---------
+
+Run ``release-1`` was ``make signoff`` in a clean clone of commit 271d348, with an empty build
+folder. It rebuilt the synthesized netlist and the routed DEF byte for byte equal to those of
+route-1, and ended in SIGNOFF PASS with the record check passing against ``runs/signoff.csv``. The
+project's own checks (scan shift, four-state check, clock report in both modes at both corners and
+the floorplan check) passed on the same build. The excerpt is in
+``doc/signoff_excerpts/release-1.txt``.
+
 What the runs do not show
 -------------------------
 
