@@ -31,7 +31,7 @@ puts "Gated clocks buffered: $lone_gates"
 
 # Move the memory clock pins up the tree
 # Each step takes the pin from its leaf net to the net that feeds that leaf's buffer, about one buffer delay earlier.
-# This helps the memory read paths and the hold into the memories. It stops at the planned lead or at a full net.
+# This helps the memory read paths and the hold into the memories. It stops at the planned advance or at a full net.
 set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set moved 0
 foreach inst $memories {

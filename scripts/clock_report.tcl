@@ -197,7 +197,7 @@ foreach name $clock_names {
     lassign [spread [dict values $flop_latency]] low mean high
     lappend rows [list $name registers [dict size $flop_latency] $low $mean $high [expr {$high - $low}] "" "" ""]
 
-    # Memory clock pins may lead the registers by a limited amount
+    # Memory clock pins may arrive ahead of the registers by a limited amount
     if {[dict size $memory_latency]} {
         lassign [spread [dict values $memory_latency]] memory_low memory_mean memory_high
         set offset [expr {$memory_low - $mean}]

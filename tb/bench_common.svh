@@ -1,4 +1,4 @@
-// Common testbench helpers
+// Common testbench tasks
 
 // Register map
 localparam logic [7:0] REG_CTRL    = 8'h00;
