@@ -67,3 +67,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_out_bits_per_kcycle"
 min = 715
+
+# Outline at RTL freeze: 1.6 to 1 at 42% starting utilization, 2316.38 x 1447.74 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 3353600
