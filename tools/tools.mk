@@ -20,6 +20,9 @@ layout = $(PNR) -exit $(1)
 # Prove a netlist equal to the RTL: $(call prove_equal,NETLIST,STAGES,FOLDER,SOURCES)
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
 
+# Prove one layout netlist equal to another: $(call prove_netlists,GOLDEN,CANDIDATE,FOLDER)
+prove_netlists = tools/equiv_netlists.sh $(1) $(2) $(3)
+
 # Print the tool versions
 tool_versions = $(SYNTH) --version; $(PNR) -version 2>&1 | tail -1; $(EQUIV) --version; $(SIM) --version
 
