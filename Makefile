@@ -24,7 +24,7 @@ ROUTE := flow/route.tcl flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts groute route gds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
+.PHONY: all synth floorplan place cts groute route gds revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
 
 all: place picture
 
@@ -127,17 +127,95 @@ $(OUT)/dsrc.gds: $(OUT)/route.odb scripts/stream_gds.py
 
 gds: $(OUT)/dsrc.gds
 
-# Whole sign-off of the routed layout, both modes at every corner
-signoff: $(OUT)/dsrc.gds
-	signoff run signoff/dsrc.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks
+# Revision B, a script on revision A's routed layout
+REVB := $(OUT)/revb
 
-# Checks that the sign-off command does not make, on the same build
-own-checks: $(OUT)/dsrc.gds
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(OUT)/route.odb
-	$(MAKE) --no-print-directory check-floorplan
+$(OUT)/revb.stamp: $(OUT)/route.odb FORCE
+	@scripts/stamp.sh $@ $(OUT)/route.def $(SDC) $(SDC_SHIFT) $(SETUP) flow/revb.tcl flow/scene_report.tcl
+
+$(REVB)/route.odb: $(OUT)/revb.stamp
+	@echo "revb: outline, north pins, grid and the north nets of revision B"
+	mkdir -p $(REVB)
+	$(SCENES) FLOW_OUT=$(REVB) FLOW_INPUT_DB=$(OUT)/route.odb $(call layout,flow/revb.tcl) > $(REVB)/revb.log 2>&1 \
+	    || { tail -30 $(REVB)/revb.log; exit 1; }
+	@scripts/log_check.sh $(REVB)/revb.log
+	@grep -E "^(Revision B|Ceded|Removed|Moved|Supply|Nets to)|DRT-0199|ANT-000" $(REVB)/revb.log | tail -12
+	@cat $(REVB)/route.scenes.rpt
+
+$(REVB)/dsrc_revb.gds: $(REVB)/route.odb scripts/stream_gds.py
+	@echo "gds: stream-out of revision B"
+	$(PYTHON_EXE) scripts/stream_gds.py $(REVB)/route.def $@ > $(REVB)/gds.log 2>&1 || { tail -20 $(REVB)/gds.log; exit 1; }
+	@cat $(REVB)/gds.log
+
+revb: $(REVB)/dsrc_revb.gds
+
+# Revision B's logic netlist against revision A's
+$(OUT)/equiv_revb/passed: $(OUT)/route.odb $(REVB)/route.odb flow/logic_netlist.tcl tools/equiv_netlists.sh
+	@echo "equiv-revb: revision B's netlist against revision A's"
+	mkdir -p $(OUT)/netlists
+	FLOW_INPUT_DB=$(OUT)/route.odb FLOW_OUT=$(OUT)/netlists/dsrc.v $(call layout,flow/logic_netlist.tcl) > $(OUT)/netlists/dsrc.log 2>&1
+	FLOW_INPUT_DB=$(REVB)/route.odb FLOW_OUT=$(OUT)/netlists/dsrc_revb.v $(call layout,flow/logic_netlist.tcl) > $(OUT)/netlists/dsrc_revb.log 2>&1
+	$(call prove_netlists,$(OUT)/netlists/dsrc.v,$(OUT)/netlists/dsrc_revb.v,$(OUT)/equiv_revb) | tail -3
+	touch $@
+
+equiv-revb: $(OUT)/equiv_revb/passed
+
+# Equivalence with one gate of revision B's netlist changed
+test-equiv-revb: $(OUT)/equiv_revb/passed
+	mkdir -p $(CHECKS)/cases/equiv_revb
+	tclsh tests/cases/equiv_revb/swap_gate.tcl $(OUT)/netlists/dsrc_revb.v $(CHECKS)/cases/equiv_revb/dsrc_revb.v
+	! $(call prove_netlists,$(OUT)/netlists/dsrc.v,$(CHECKS)/cases/equiv_revb/dsrc_revb.v,$(CHECKS)/cases/equiv_revb/job) \
+	    > $(CHECKS)/cases/equiv_revb/equiv.log 2>&1
+	grep -E "NOT-EQUIVALENT" $(CHECKS)/cases/equiv_revb/equiv.log | tail -1
+	@echo "equiv-revb rejects the netlist with a changed gate, as it must"
+
+# Chip feed points for the drop analysis, from each routed DEF
+FEEDS := build/feeds
+
+$(FEEDS)/dsrc_feeds.toml: $(OUT)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(OUT)/route.def $@ "revision A"
+
+$(FEEDS)/dsrc_revb_feeds.toml: $(REVB)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(REVB)/route.def $@ "revision B"
+
+feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml
+
+# Whole sign-off of both revisions, both modes at every corner, and the project's own checks
+signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds feeds
+	@status=0; \
+	signoff run signoff/dsrc.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dsrc_revb.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Checks that the sign-off command does not make, on the same builds
+# The RTL is shared, so the four-state check runs once for both revisions.
+OWN_CHECKS := scan-shift scan-shift-revb xcheck clock-report clock-report-revb check-floorplan check-floorplan-revb \
+    compare-revb check-tm2 check-tm2-revb equiv-revb
+
+own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "own-checks: PASS, $(words $(OWN_CHECKS)) checks"
+
+scan-shift-revb: $(REVB)/route.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(REVB)/route.odb CHECKS=build/checks/revb
+
+clock-report-revb: $(REVB)/route.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(REVB)/route.odb CHECKS=build/checks/revb
+
+check-floorplan-revb: $(REVB)/route.odb
+	FLOW_REVISION=B FLOW_FLOORPLAN=$(OUT)/floorplan.def FLOW_PLACED=$(REVB)/route.def \
+	    $(VIEWER) scripts/check_floorplan.tcl
+
+check-tm2-revb: $(REVB)/dsrc_revb.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(REVB)/dsrc_revb.gds
 
 # Pictures of the placed and routed layouts
 $(OUT)/%.png: $(OUT)/%.odb flow/picture.tcl
@@ -193,7 +271,7 @@ clean:
 	rm -rf $(OUT)
 
 # Scan shift, unknown-state and clock checks
-CHECKS := build/checks
+CHECKS ?= build/checks
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(foreach size,256x16 256x32 256x48 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
@@ -201,13 +279,16 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck clock-report test-clock-report
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck clock-report test-clock-report own-checks scan-shift-revb \
+    clock-report-revb check-floorplan-revb check-tm2-revb
 
 # Placed netlist and the chain lengths of the layout
-$(CHECKS)/scan/chains.f: $(OUT)/place.odb scripts/scan_netlist.tcl
-	@echo "scan-shift: netlist and chains of the placed layout"
+SCAN_DB ?= $(OUT)/place.odb
+
+$(CHECKS)/scan/chains.f: $(SCAN_DB) scripts/scan_netlist.tcl
+	@echo "scan-shift: netlist and chains of $(SCAN_DB)"
 	mkdir -p $(CHECKS)/scan
-	FLOW_INPUT_DB=$(OUT)/place.odb CHECK_OUT=$(CHECKS)/scan $(call layout,scripts/scan_netlist.tcl) \
+	FLOW_INPUT_DB=$(SCAN_DB) CHECK_OUT=$(CHECKS)/scan $(call layout,scripts/scan_netlist.tcl) \
 	    > $(CHECKS)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS)/scan/netlist.log; echo "scan_shift: FAIL, no netlist"; exit 1; }
 	@grep "^scan_netlist:" $(CHECKS)/scan/netlist.log
 
@@ -277,3 +358,49 @@ test-clock-report:
 	grep -E "^clock_report: (func slow: fault|FAIL)" $(CHECKS)/cases/clock_port_skew/func_slow.log
 	grep -q "west link registers .* off the mean" $(CHECKS)/cases/clock_port_skew/func_slow.log
 	@echo "clock-report rejects the late west link register, as it must"
+
+# Revision B comparison and TopMetal2
+COMPARE := build/compare
+REVA_DEF ?= $(OUT)/route.def
+REVB_DEF ?= $(OUT)/revb/route.def
+GDS ?= $(OUT)/dsrc.gds
+REVB_CASE_SOURCE = $(if $(wildcard $(REVB_DEF)),$(REVB_DEF),--cut $(REVA_DEF))
+
+.PHONY: compare-revb test-compare-revb check-tm2 test-check-tm2
+
+# Revision B against revision A: pins, outline, memories and cells
+compare-revb:
+	mkdir -p $(COMPARE)
+	python3 scripts/compare_revb.py --report $(COMPARE)/revb_instances.rpt $(REVA_DEF) $(REVB_DEF) \
+	    | tee $(COMPARE)/compare_revb.log
+
+# Comparison with one memory moved and with one west pin shifted
+# Each case must fail on its own item and on no other item than the base case fails on.
+test-compare-revb:
+	mkdir -p $(COMPARE)/cases
+	python3 tests/cases/compare_revb/make_cases.py $(REVB_CASE_SOURCE) $(COMPARE)/cases
+	python3 scripts/compare_revb.py $(REVA_DEF) $(COMPARE)/cases/base.def > $(COMPARE)/cases/base.log || true
+	grep -E "^(FAIL|compare_revb: (PASS|FAIL))" $(COMPARE)/cases/base.log
+	@for run in sram_moved:memories west_pin_shifted:side_pins; do \
+	    name=$${run%%:*}; item=$${run#*:}; log=$(COMPARE)/cases/$$name.log; \
+	    if python3 scripts/compare_revb.py $(REVA_DEF) $(COMPARE)/cases/$$name.def > $$log; then \
+	        echo "compare_revb: FAIL, the $$name case passed"; exit 1; fi; \
+	    grep "^FAIL $$item:" $$log || { echo "compare_revb: FAIL, the $$name case does not fail on $$item"; exit 1; }; \
+	    new=$$(comm -13 <(grep -oE "^FAIL [a-z_]+" $(COMPARE)/cases/base.log | sort) \
+	        <(grep -oE "^FAIL [a-z_]+" $$log | sort) | tr '\n' ' '); \
+	    [ "$$new" = "FAIL $$item " ] || { echo "compare_revb: FAIL, the $$name case fails on $$new"; exit 1; }; \
+	done
+	@echo "compare-revb rejects the moved memory and the shifted west pin, as it must"
+
+# TopMetal2 shapes anywhere in a GDS
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2.py $(GDS)
+
+# TopMetal2 check on a copy of the GDS with one rectangle in a child cell
+test-check-tm2:
+	mkdir -p $(COMPARE)/cases
+	$(PYTHON_EXE) tests/cases/tm2_shape/add_tm2_shape.py $(GDS) $(COMPARE)/cases/tm2_shape.gds
+	! $(PYTHON_EXE) scripts/check_tm2.py $(COMPARE)/cases/tm2_shape.gds 2>&1 | tee $(COMPARE)/cases/tm2_shape.log
+	grep -q "^check_tm2: 134/0 .*: 1 shapes$$" $(COMPARE)/cases/tm2_shape.log
+	grep -q "^check_tm2: FAIL, 1 TopMetal2 shapes" $(COMPARE)/cases/tm2_shape.log
+	@echo "check-tm2 rejects the TopMetal2 rectangle, as it must"

@@ -11,7 +11,8 @@ read_def $::env(FLOW_PLACED)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "Checking $::env(FLOW_PLACED) against the floorplan and scan targets"
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "A"}]
+puts "Checking $::env(FLOW_PLACED) against the floorplan and scan targets of revision $revision"
 
 set passed 0
 set failed 0
@@ -26,6 +27,11 @@ proc verdict {name ok detail} {
     }
 }
 
+# Report a target that revision B does not keep
+proc not_applicable {name reason} {
+    puts "N/A  $name: $reason"
+}
+
 proc um {value} {
     global dbu
     expr {$value / double($dbu)}
@@ -33,41 +39,54 @@ proc um {value} {
 
 # Check utilization at the floorplan, before placement adds buffers
 # The tolerance is one point, because the core is a whole number of rows and sites.
-set area 0.0
-set file [open $::env(FLOW_FLOORPLAN)]
-set inside 0
-while {[gets $file line] >= 0} {
-    if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
-    if {[string match "END COMPONENTS*" $line]} break
-    if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> cell]} {
-        set master [$db findMaster $cell]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+if {$revision eq "A"} {
+    set area 0.0
+    set file [open $::env(FLOW_FLOORPLAN)]
+    set inside 0
+    while {[gets $file line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+        if {[string match "END COMPONENTS*" $line]} break
+        if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> cell]} {
+            set master [$db findMaster $cell]
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
     }
+    close $file
+    set core [$block getCoreArea]
+    set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+    verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
+        [format "%.2f%% at the floorplan, target %.0f%% within one point" $utilization [expr {100.0 * $target_utilization}]]
+} else {
+    not_applicable utilization "revision B keeps revision A's cells on a smaller core"
 }
-close $file
-set core [$block getCoreArea]
-set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
-    [format "%.2f%% at the floorplan, target %.0f%% within one point" $utilization [expr {100.0 * $target_utilization}]]
 
 # Check the outline
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-verdict aspect [expr {abs($width / $height - $outline_aspect) <= 0.001}] \
-    [format "die %.2f x %.2f um, ratio %.4f" $width $height [expr {$width / $height}]]
+if {$revision eq "A"} {
+    verdict aspect [expr {abs($width / $height - $outline_aspect) <= 0.001}] \
+        [format "die %.2f x %.2f um, ratio %.4f" $width $height [expr {$width / $height}]]
+} else {
+    not_applicable aspect [format "revision B keeps the width and cedes the north band, die %.2f x %.3f um" $width $height]
+}
 
 # Check that the north band holds no cell or memory
-set band [expr {round((1.0 - $north_band_share) * [$die dy])}]
-set intruders [lmap inst [$block getInsts] {
-    if {[[$inst getBBox] yMax] <= $band} continue
-    $inst getName
-}]
-verdict north_band [expr {![llength $intruders]}] \
-    [format "%d instances above y = %.2f um %s" [llength $intruders] [um $band] [lrange $intruders 0 4]]
+if {$revision eq "A"} {
+    set band [expr {round((1.0 - $north_band_share) * [$die dy])}]
+    set intruders [lmap inst [$block getInsts] {
+        if {[[$inst getBBox] yMax] <= $band} continue
+        $inst getName
+    }]
+    verdict north_band [expr {![llength $intruders]}] \
+        [format "%d instances above y = %.2f um %s" [llength $intruders] [um $band] [lrange $intruders 0 4]]
+} else {
+    not_applicable north_band "revision B has no north band"
+}
 
 # Check pin sides, and the side pins' height
-set side_top [expr {$side_pin_limit * [$die dy]}]
+# Revision A's limit is 0.72 of its height, so that the same pins lie in the southern 80% of revision B's edge.
+set side_top [expr {($revision eq "A" ? $side_pin_limit : 0.8) * [$die dy]}]
 set misplaced {}
 set high {}
 set layers {}
@@ -136,7 +155,7 @@ proc clock_port {inst} {
     return ""
 }
 
-# Follow a net through buffers to the next scan flop, or else to a scan output
+# Follow a net through buffers and hold delay cells to the next scan flop, or else to a scan output
 proc next_flop {net} {
     global scan_family
     set queue [list $net]
@@ -152,7 +171,9 @@ proc next_flop {net} {
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
             if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
-            if {[string match sg13g2_buf_* $cell]} { lappend queue [[$inst findITerm X] getNet] }
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
         }
     }
     if {$port ne ""} { return [list port $port] }

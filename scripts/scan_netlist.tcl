@@ -9,7 +9,7 @@ set out $::env(CHECK_OUT)
 write_verilog $out/dsrc_placed.v
 puts "scan_netlist: wrote $out/dsrc_placed.v"
 
-# Follow a net through buffers to the next scan flop, or else to a scan output
+# Follow a net through buffers and hold delay cells to the next scan flop, or else to a scan output
 proc next_stage {net} {
     global scan_family
     set queue [list $net]
@@ -25,7 +25,9 @@ proc next_stage {net} {
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
             if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
-            if {[string match sg13g2_buf_* $cell]} { lappend queue [[$inst findITerm X] getNet] }
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
         }
     }
     if {$port ne ""} { return [list port $port] }
