@@ -288,6 +288,173 @@ Resampler prototype
 
 The prototype ``G`` has 2048 taps at 64 times the input 16 fs rate. It is a Kaiser-windowed sinc (beta 8) with its cutoff at 0.45 times 147/160 of the input 16 fs rate, which is 0.45 of the 705.6 kHz rate when the input is of the 48 kHz family. It is symmetric (``G[n] = G[2047-n]``), and every phase sums to exactly 32768. The rounding residue of each phase is placed on its largest tap and on the mirror tap in phase ``63-p``, so the symmetry is kept. The largest tap is 27,091 and the smallest is -5,634. The droop at 20 kHz is below 0.001 dB, and the images around the input rate are attenuated by at least 94 dB. Note that the linear interpolation between phases rounds down, so a coefficient set sums to slightly less than 32768 and a DC input comes out about 0.05% low.
 
+Overload margin
+---------------
+
+The converter takes every level that a DSD master may carry without a clamp event. The reference is the SACD 0 dB level, a sine at 50% modulation, which the FIR gain and the resampler shift bring to an amplitude of ``2**22`` at the shaper input ``u``. Levels in this section are in dB relative to it (dB SACD). The Scarlet Book allows short peaks of +3.1 dB SACD, and every mode and ratio holds a steady tone at +3.4 dB SACD or more.
+
+You repeat the measurement with ``python3 model/overload_table.py``. It runs 8 processes (``--processes`` sets fewer), prints every run as it ends and takes about 14 minutes. It exits with an error when a case overloads below 0 dB SACD or when the test modulator becomes unstable.
+
+Test signal
+^^^^^^^^^^^
+
+The tones are made by the one-bit modulator in ``model/dsd_modulator.py``, a 7th-order loop of the kind used for DSD masters. Its NTF has its zeros at the Legendre-Gauss nodes of the 20 kHz band and maximally flat poles set for an out-of-band gain of 1.25. It runs in floating point in error-feedback form, with the NTF as a cascade of second-order sections. ``python3 model/dsd_modulator.py`` gives the figures below and checks tones at 1, 10 and 20 kHz at +3.8 dB SACD for 50 ms at each rate. The largest quantizer input in these runs is 0.80. The modulator stops with an error when that input passes 2, so an unstable stream never reaches the converter.
+
+.. list-table:: Test modulator (``python3 model/dsd_modulator.py``)
+   :header-rows: 1
+
+   * - Rate
+     - Largest pole radius
+     - NTF power over 0 to 20 kHz
+     - Noise from 20 to 100 kHz, against a 0 dB SACD tone
+   * - DSD64
+     - 0.978
+     - -87.4 dB
+     - -24.0 dB
+   * - DSD128
+     - 0.978
+     - -129.4 dB
+     - -28.8 dB
+   * - DSD256
+     - 0.978
+     - -171.5 dB
+     - -71.0 dB
+
+At DSD64 a 0 dB SACD tone at 1 kHz has an SNR of 111.9 dB over 20 kHz.
+
+Procedure
+^^^^^^^^^
+
+For each mode, ratio and level the script calls the model's ``convert`` once with eight channels and takes its overload flag. Each channel carries the tone for 20 ms, with the starting phases 45 degrees apart and a raised-cosine fade-in over the first 1 ms. The input is of the 48 kHz family for 160/147 and of the 44.1 kHz family for the other ratios. The levels run from 0 dB SACD in 0.5 dB steps to +3.5 dB SACD, and then in 0.1 dB steps above the highest one that passed, up to the first overload or to +3.8 dB SACD, which is as high as the modulator is checked. If 0 dB SACD overloaded, the script would step down instead.
+
+The run is in steady state about 1.2 ms after the start. The fade-in takes 1 ms, the FIR, the resampler and the CIC together hold at most 0.14 ms of signal (in mode 0), and the slowest shaper pole (radius 0.982) decays in about 55 output bits. The rest of the run sets how many tone peaks meet the input's noise. Near the limit a clamp event is rare and may first come after several milliseconds, so a longer run can find a lower limit. The 20 ms on eight channels hold 320 peaks of the 1 kHz tone. Doubling the length lowered three of the nine 1 kHz limits by 0.1 dB and left the others unchanged.
+
+Results
+^^^^^^^
+
+.. list-table:: Highest level without an overload, dB SACD (run overload-1, ``python3 model/overload_table.py``, and run overload-2, the same with ``--tones 1000 --milliseconds 40``, logs ``build/overload/overload_table_final.log`` and ``build/overload/overload_table_40ms.log``)
+   :header-rows: 1
+
+   * - Mode
+     - Ratio
+     - 1 kHz, 20 ms
+     - 1 kHz, 40 ms
+     - 10 kHz, 20 ms
+   * - 0 (DSD64)
+     - 147/160
+     - +3.5
+     - +3.4
+     - +3.4
+   * - 0 (DSD64)
+     - 160/147
+     - +3.4
+     - +3.4
+     - +3.5
+   * - 0 (DSD64)
+     - 160/160
+     - +3.5
+     - +3.5
+     - +3.5
+   * - 1 (DSD128)
+     - 147/160
+     - +3.7
+     - +3.7
+     - +3.8 or more
+   * - 1 (DSD128)
+     - 160/147
+     - +3.7
+     - +3.6
+     - +3.8 or more
+   * - 1 (DSD128)
+     - 160/160
+     - +3.7
+     - +3.7
+     - +3.8 or more
+   * - 2 (DSD256)
+     - 147/160
+     - +3.7
+     - +3.7
+     - +3.8 or more
+   * - 2 (DSD256)
+     - 160/147
+     - +3.7
+     - +3.7
+     - +3.8 or more
+   * - 2 (DSD256)
+     - 160/160
+     - +3.7
+     - +3.6
+     - +3.8 or more
+
+In modulation, +3.4 dB SACD is 74.0% and +3.8 dB SACD is 77.4%. In every case the next 0.1 dB step overloads, except where the table says "or more".
+
+The limit is the shaper's own. The script also feeds the bit-exact shaper exact sines at 11.2896 MHz, with the same length, phases and fade-in. It first clamps at +3.8 dB SACD for 1 kHz and at +3.9 dB SACD for 10 kHz, so DSD128 and DSD256 input reaches the shaper's limit. The stage peaks show that the FIR and the resampler add neither gain nor overshoot. Over every run the resampler's peak is within 0.006 of the FIR's in the same units. The shaper states stay at 0.6 to 0.9 of their limits up to the highest passing level and pass them within the next 0.1 dB, because the loop loses stability rather than a state growing slowly. In mode 0 the FIR passes the DSD64 stream's own noise up to its cutoff (82.1 kHz at -3 dB), which adds about 0.06 of full scale to the peak, against 0.02 in modes 1 and 2. This is why mode 0 overloads 0.2 to 0.4 dB lower. A master with more noise above 20 kHz than the test modulator lowers the mode 0 limit further.
+
+.. list-table:: Stage peaks, 1 kHz at 147/160 (run overload-1). FIR output against its tap sum and resampler output against ``F``, over all channels. CIC output against ``F`` and the largest shaper state against its limit, on the loudest channel or the first one to clamp.
+   :header-rows: 1
+
+   * - Mode
+     - Level (dB SACD)
+     - FIR output
+     - Resampler output
+     - CIC output
+     - Largest state
+   * - 0
+     - 0
+     - 0.561
+     - 0.561
+     - 0.559
+     - 0.69
+   * - 0
+     - +3.5, highest pass
+     - 0.817
+     - 0.815
+     - 0.814
+     - 0.69
+   * - 0
+     - +3.6, overload
+     - 0.829
+     - 0.827
+     - 0.809
+     - 1.08
+   * - 1
+     - 0
+     - 0.521
+     - 0.520
+     - 0.519
+     - 0.69
+   * - 1
+     - +3.7, highest pass
+     - 0.785
+     - 0.784
+     - 0.783
+     - 0.68
+   * - 1
+     - +3.8, overload
+     - 0.795
+     - 0.795
+     - 0.788
+     - 1.11
+   * - 2
+     - 0
+     - 0.525
+     - 0.526
+     - 0.521
+     - 0.73
+   * - 2
+     - +3.7, highest pass
+     - 0.789
+     - 0.787
+     - 0.783
+     - 0.69
+   * - 2
+     - +3.8, overload
+     - 0.793
+     - 0.793
+     - 0.788
+     - 1.13
+
+
 Start values and delay
 ----------------------
 

@@ -4,6 +4,7 @@ import random
 import sys
 from fractions import Fraction
 
+import dsd_modulator
 import dsrc_model
 import filters
 from make_vectors import interleave, STEP_PATTERN
@@ -152,6 +153,19 @@ def test_shaper_feedback():
         check(len(moved) == order, f"order {order}: states {', '.join(f'x{k}' for k in moved)} follow the decision")
 
 
+def test_modulator():
+    print("DSD test modulator", flush=True)
+    for multiple in (64, 128, 256):
+        rate = 44100 * multiple
+        for level in (-0.7, 0.3):
+            bits = dsd_modulator.Modulator(rate).run([level] * 24000)
+            density = 2 * float(bits[8000:].mean()) - 1
+            check(abs(density - level) < 0.002, f"DSD{multiple} dc {level:+.2f}: density {density:+.4f}")
+        modulator = dsd_modulator.Modulator(rate)
+        modulator.run(dsd_modulator.tone(rate, 1000, 0.774, 40000, fade=4000))
+        check(modulator.peak < 1, f"DSD{multiple} 1 kHz tone at +3.8 dB SACD: quantizer input peak {modulator.peak:.2f}")
+
+
 def test_step_delay():
     print("step delay on every channel", flush=True)
     total_words = {0: 32, 1: 40, 2: 48}
@@ -197,6 +211,7 @@ def main():
     test_frames()
     test_shaper_density()
     test_shaper_feedback()
+    test_modulator()
     test_step_delay()
     if failures:
         print(f"{len(failures)} checks failed", flush=True)
