@@ -183,8 +183,10 @@ $(FEEDS)/dsrc_revb_feeds.toml: $(REVB)/route.odb scripts/chip_feeds.py
 feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml
 
 # Whole sign-off of both revisions, both modes at every corner, and the project's own checks
+# The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones.
 signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds feeds
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/dsrc.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dsrc_revb.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -404,3 +406,138 @@ test-check-tm2:
 	grep -q "^check_tm2: 134/0 .*: 1 shapes$$" $(COMPARE)/cases/tm2_shape.log
 	grep -q "^check_tm2: FAIL, 1 TopMetal2 shapes" $(COMPARE)/cases/tm2_shape.log
 	@echo "check-tm2 rejects the TopMetal2 rectangle, as it must"
+
+# Hand-off views
+# The variables name one revision's final files, revision A's by default. make handoff-revb passes revision B's.
+HANDOFF_NAME ?= dsrc
+HANDOFF_DB ?= $(OUT)/route.odb
+HANDOFF_DEF ?= $(OUT)/route.def
+HANDOFF_GDS ?= $(OUT)/dsrc.gds
+HANDOFF_OUT ?= build/handoff/$(HANDOFF_NAME)
+HANDOFF_WORK ?= build/handoff/work/$(HANDOFF_NAME)
+HANDOFF_CASES ?= build/handoff_cases
+HANDOFF_LIMIT := timeout 600
+
+# Extraction corners as sign-off takes them, each with its factor on the nominal capacitance
+HANDOFF_RC := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+HANDOFF_RC_slow := slow_1p08V_125C
+HANDOFF_RC_fast := fast_1p32V_m40C
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_SDC_func := $(SDC)
+HANDOFF_SDC_shift := $(SDC_SHIFT)
+
+handoff_prefix = $(HANDOFF_OUT)/$(HANDOFF_NAME)
+handoff_rc_names = $(foreach rc,$(HANDOFF_RC),$(firstword $(subst :, ,$(rc))))
+handoff_views_of = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)$(mode)_$(corner)$(2)))
+HANDOFF_SPEFS = $(foreach rc,$(handoff_rc_names),$(handoff_prefix).$(rc).spef)
+HANDOFF_LIBS = $(call handoff_views_of,$(handoff_prefix).,.lib)
+HANDOFF_FIGURES = $(call handoff_views_of,$(HANDOFF_WORK)/,.tsv)
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(handoff_prefix).,lef v physical.v pins.csv)
+HANDOFF_VIEWS = $(handoff_prefix).gds $(HANDOFF_LAYOUT_VIEWS) \
+    $(foreach mode,$(HANDOFF_MODES),$(handoff_prefix).$(mode).sdc) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+handoff_mode_of = $(word 1,$(subst _, ,$(1)))
+handoff_corner_of = $(word 2,$(subst _, ,$(1)))
+HANDOFF_CORNER_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_MODE=$(call handoff_mode_of,$*) \
+    HANDOFF_CORNER=$(call handoff_corner_of,$*) HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode_of,$*).sdc \
+    HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_$(call handoff_corner_of,$*)).spef
+
+.PHONY: handoff handoff-views handoff-revb check-views test-check-views
+
+# GDS that sign-off reads
+$(handoff_prefix).gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# DEF written with the database
+$(HANDOFF_DEF): $(HANDOFF_DB)
+
+# Wires of the final layout at every extraction corner
+$(HANDOFF_SPEFS) &: $(HANDOFF_DEF) flow/handoff_extract.tcl
+	@echo "handoff: extraction of $(HANDOFF_DEF)"
+	mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PREFIX=$(handoff_prefix) HANDOFF_RC="$(HANDOFF_RC)" \
+	    $(HANDOFF_LIMIT) $(VIEWER) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/extract.log
+
+# Abstract, netlists and pin order
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_DB) flow/handoff_views.tcl
+	@echo "handoff: abstract, netlists and pin order of $(HANDOFF_DB)"
+	mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_PREFIX=$(handoff_prefix) \
+	    $(HANDOFF_LIMIT) $(call layout,flow/handoff_views.tcl) > $(HANDOFF_WORK)/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/views.log
+
+# Constraints of each mode as the timer holds them, and the copy without port drivers that the timing views are
+# written from
+define handoff_mode_rules
+$(handoff_prefix).$(1).sdc: $(2) $(HANDOFF_DB) $(HANDOFF_SPEFS) flow/handoff_setup.tcl flow/handoff_sdc.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=slow HANDOFF_SDC=$(2) HANDOFF_SDC_OUT=$$@ \
+	    HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_slow).spef \
+	    $(HANDOFF_LIMIT) $$(call layout,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/$(1).sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1).sdc.log; exit 1; }
+	@scripts/log_check.sh $(HANDOFF_WORK)/$(1).sdc.log
+	! grep -n "^source" $$@
+
+$(HANDOFF_WORK)/$(1).sdc: $(2)
+	mkdir -p $$(@D)
+	sed '/^\s*set_driving_cell/d' $$< > $$@
+	! grep -n set_driving_cell $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(mode),$(HANDOFF_SDC_$(mode)))))
+
+# Timing view of each mode and corner, in a session of its own with that corner alone
+$(handoff_prefix).%.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode).sdc) \
+        flow/handoff_setup.tcl flow/handoff_model.tcl
+	$(HANDOFF_CORNER_RUN) HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* HANDOFF_LIB=$@ \
+	    $(HANDOFF_LIMIT) $(call layout,flow/handoff_model.tcl) > $(HANDOFF_WORK)/$*.lib.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$*.lib.log; exit 1; }
+	@scripts/log_check.sh $(HANDOFF_WORK)/$*.lib.log
+	@grep "^handoff:" $(HANDOFF_WORK)/$*.lib.log
+
+# Flat port timing of each mode and corner, for the view check
+$(HANDOFF_WORK)/%.tsv: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode).sdc) \
+        flow/handoff_setup.tcl scripts/check_views.tcl
+	$(HANDOFF_CORNER_RUN) HANDOFF_FIGURES=$@ \
+	    $(HANDOFF_LIMIT) $(call layout,scripts/check_views.tcl) > $(HANDOFF_WORK)/$*.tsv.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$*.tsv.log; exit 1; }
+	@scripts/log_check.sh $(HANDOFF_WORK)/$*.tsv.log
+	@grep "^check_views:" $(HANDOFF_WORK)/$*.tsv.log
+
+# Views held to each other and to the flat timing
+HANDOFF_CHECK = python3 scripts/check_views.py --name $(HANDOFF_NAME) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
+    --figures $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --rc $(handoff_rc_names)
+
+check-views: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES) scripts/check_views.py
+	$(HANDOFF_CHECK) --views $(HANDOFF_OUT)
+
+# Views of one revision, revision A's unless the variables name another
+handoff-views: $(HANDOFF_VIEWS) check-views
+	@echo "handoff: views of $(HANDOFF_NAME) in $(HANDOFF_OUT)"
+	@ls -l $(HANDOFF_VIEWS) | awk '{printf "%12d  %s\n", $$5, $$NF}'
+
+handoff-revb: $(REVB)/dsrc_revb.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_revb HANDOFF_DB=$(REVB)/route.odb \
+	    HANDOFF_DEF=$(REVB)/route.def HANDOFF_GDS=$(REVB)/dsrc_revb.gds
+
+# Views of both revisions
+handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-revb
+
+# View check on copies of the views with two pins swapped in the pin order, one pin moved in the abstract and the
+# slow functional Liberty in place of the fast one
+test-check-views: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
+	@for run in swapped_pins:pins moved_pin:lef slow_as_fast:liberty; do \
+	    case=$${run%%:*}; item=$${run#*:}; folder=$(HANDOFF_CASES)/$$case; \
+	    rm -rf $$folder; mkdir -p $$folder; cp -as $(abspath $(HANDOFF_OUT))/. $$folder/; \
+	    python3 tests/cases/handoff_views/make_case.py $$case $$folder $(HANDOFF_NAME); \
+	    if $(HANDOFF_CHECK) --views $$folder > $$folder.log 2>&1; then \
+	        cat $$folder.log; echo "check_views: FAIL, the $$case case passed"; exit 1; fi; \
+	    grep -A2 "^FAIL $$item" $$folder.log \
+	        || { cat $$folder.log; echo "check_views: FAIL, the $$case case does not fail on $$item"; exit 1; }; \
+	done
+	@echo "check-views rejects the swapped pins, the moved pin and the slow Liberty at the fast corner, as it must"

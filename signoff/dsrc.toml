@@ -13,3 +13,10 @@ gds = "build/flow/dsrc.gds"
 [[rebuilt]]
 committed = "signoff/dsrc_feeds.toml"
 built = "build/feeds/dsrc_feeds.toml"
+
+# Pin order
+# The pin order view is generated from the routed database (make handoff), and sign-off holds it equal to a fresh one.
+
+[[rebuilt]]
+committed = "views/dsrc.pins.csv"
+built = "build/handoff/dsrc/dsrc.pins.csv"

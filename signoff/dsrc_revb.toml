@@ -34,3 +34,9 @@ max = 0.25
 [[rebuilt]]
 committed = "signoff/dsrc_revb_feeds.toml"
 built = "build/feeds/dsrc_revb_feeds.toml"
+
+# Pin order
+
+[[rebuilt]]
+committed = "views/dsrc_revb.pins.csv"
+built = "build/handoff/dsrc_revb/dsrc_revb.pins.csv"
