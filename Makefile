@@ -260,6 +260,7 @@ test-check-floorplan: $(OUT)/place.odb
 model:
 	python3 model/test_model.py
 	python3 model/make_vectors.py
+	python3 model/make_directed.py
 	git diff --exit-code --stat -- tests/cases
 
 # Testbench through the sign-off command

@@ -55,7 +55,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/*.hex",
+      "tests/cases/directed/*.hex"
     ],
     "seconds": 40,
     "plusargs": [

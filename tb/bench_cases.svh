@@ -19,12 +19,16 @@ function automatic string case_name(int mode, int ratio_n, int ratio_d);
     return $sformatf("m%0d_%0d_%0d", mode, ratio_n, ratio_d);
 endfunction
 
-function automatic string stim_path(string name);
-    return {"tests/cases/stim_", name, ".hex"};
+// Directed cases from model/make_directed.py are kept in their own folder
+localparam string CASES = "tests/cases";
+localparam string DIRECTED_CASES = "tests/cases/directed";
+
+function automatic string stim_path(string name, string folder = CASES);
+    return {folder, "/stim_", name, ".hex"};
 endfunction
 
-function automatic string exp_path(string name);
-    return {"tests/cases/exp_", name, ".hex"};
+function automatic string exp_path(string name, string folder = CASES);
+    return {folder, "/exp_", name, ".hex"};
 endfunction
 
 function automatic int decimation(int mode);
@@ -64,6 +68,7 @@ task automatic stop_converter();
     @(negedge clk_core);
     check(!out_valid, "the offered word is not taken after a stop");
     output_closed = 1'b1;
+    macros_idle = 1'b1;
     source_flush();
 endtask
 
@@ -121,15 +126,15 @@ function automatic int expected_words();
 endfunction
 
 // Play a case from the model and compare every expected word
-task automatic play_case(string name, int mode, int ratio_n, int ratio_d, output bit ok);
+task automatic play_case(string name, int mode, int ratio_n, int ratio_d, output bit ok, input string folder = CASES);
     bit stim_ok;
     bit exp_ok;
     int words;
     int errors_before;
     step($sformatf("case %s", name));
     errors_before = out_mismatch_count;
-    expected_from_file(exp_path(name), exp_ok);
-    source_from_file(stim_path(name), stim_ok);
+    expected_from_file(exp_path(name, folder), exp_ok);
+    source_from_file(stim_path(name, folder), stim_ok);
     ok = stim_ok && exp_ok;
     if (!ok) begin
         source_flush();
@@ -282,6 +287,12 @@ task automatic test_mode_ratios(int mode);
         if (ok) begin
             measure_delay({"step_", name}, mode, RATIO_N_LIST[r], RATIO_D_LIST[r]);
         end
+    end
+
+    // Each channel's loop-filter sum ends from -4 to -1 at least once, where the decision must be 0
+    if (mode == 0) begin
+        play_case("quantizer_edge", 0, 147, 160, ok, DIRECTED_CASES);
+        stop_converter();
     end
     check(out_mismatch_count == 0, $sformatf("%0d output words differ from the model in mode %0d", out_mismatch_count, mode));
 endtask

@@ -34,6 +34,10 @@ bit    bench_done = 1'b0;
 bit ring_check_enable = 1'b0;
 bit reset_checks_enabled = 1'b0;
 
+// Set while the converter is known to be stopped and no table frame or CTRL write has been sent since.
+// No macro may be enabled then. Only the internal checks read it.
+bit macros_idle = 1'b0;
+
 function automatic void fail(string message);
     error_count++;
     if (error_count <= 60) begin
@@ -158,5 +162,6 @@ task automatic reset_both_at_power_up();
     #(5.0 * ring_period);
     rst_ring_n = 1'b1;
     rst_core_n = 1'b1;
+    macros_idle = 1'b1;
     repeat (4) @(posedge clk_ring);
 endtask

@@ -183,6 +183,10 @@ end
 
 task automatic ring_request(logic [7:0] hop, logic [7:0] command, logic [7:0] address, logic [63:0] data,
                             int bytes, bit capture, bit drain);
+    // Table frames and CTRL writes may wake the macros
+    if (command[6:4] != 3'd0 || (command[7] && address == REG_CTRL)) begin
+        macros_idle = 1'b0;
+    end
     request_hop = hop;
     request_command = command;
     request_address = address;

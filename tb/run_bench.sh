@@ -4,15 +4,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=7.272
 
 # Design files, or a netlist given in RTL_FILES
+# The internal checks find their cells by the RTL's instance names, so they run on the RTL alone.
 if [ -n "${RTL_FILES:-}" ]; then
     design=$RTL_FILES
+    internal=
 else
     design=$(ls rtl/*.v)
+    internal=tb/bench_internal.sv
 fi
 models="$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v
         $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
@@ -28,7 +31,7 @@ start=$(date +%s.%N)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         --top-module tb_dsrc -Itb -DFUNCTIONAL --timescale 1ns/1ps \
         -Mdir $build/obj -o tb_dsrc \
-        tb/tb_dsrc.sv $design $models > $build/build.log 2>&1; then
+        tb/tb_dsrc.sv $internal $design $models > $build/build.log 2>&1; then
     grep -E '%Error' $build/build.log | head -20
     echo "run_bench: build failed, see $build/build.log"
     echo "0 passed, 1 failed"
