@@ -24,7 +24,7 @@ ROUTE := flow/route.tcl flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts groute route gds revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
+.PHONY: all synth floorplan place cts groute route gds doc-pictures revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
 
 all: place picture
 
@@ -224,6 +224,16 @@ $(OUT)/%.png: $(OUT)/%.odb flow/picture.tcl
 	FLOW_DEF=$(OUT)/$*.def FLOW_IMAGE=$@ $(VIEWER) flow/picture.tcl > $(OUT)/$*_picture.log 2>&1
 
 picture: $(OUT)/place.png
+
+# Small pictures of both routed layouts for the documents, at one scale, side by side
+doc/%_route.png: $(OUT)/route.png $(REVB)/route.png
+	convert $(if $(filter dsrc_revb,$*),$(REVB),$(OUT))/route.png -strip -resize 700x -colors 64 $@
+
+doc/dsrc_revisions.png: doc/dsrc_route.png doc/dsrc_revb_route.png
+	convert -background white -gravity south doc/dsrc_route.png -size 40x10 xc:white doc/dsrc_revb_route.png \
+	    +append -strip +dither -colors 64 PNG8:$@
+
+doc-pictures: doc/dsrc_revisions.png
 
 # Equivalence of the placed netlist with the RTL
 $(OUT)/equiv.stamp: $(OUT)/place.odb FORCE

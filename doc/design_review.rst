@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``).
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -105,3 +105,51 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - Fixed. Only a core reset withdraws ``out_valid``. An offered word is held across a stop until it is taken, the rest is discarded, and the next start waits until the output is empty.
      - Run ``faults``, a stop with a word on offer and a start written before it is taken
      - Pass on the RTL. Pass at gate level too (signoff-2).
+   * - 16
+     - Revision B is 2316.38 x 1302.965 um (1.778 to 1) at about 49.6%, so section 5's outline target of 1.6 to 1 at 42% cannot hold for it, while the plan said it is signed off with the same limits.
+     - high
+     - Section 7's outline and utilization replace section 5's aspect ratio and starting utilization for revision B only. Every other target and the limits file are the same. The floorplan check reports the two as not applicable on revision B.
+     - ``signoff run signoff/dsrc_revb.toml`` (die area goal of 3,018,200 um2), ``make check-floorplan-revb``
+     - Revision B's die is 3,018,162 um2, under its goal, and its sign-off passes every check but the record row that was not yet written (signoff-revb-1). The floorplan check on revision B passes its 8 targets that apply and lists aspect, utilization and north band as not applicable.
+   * - 17
+     - The rows under the new core top are full (814,669 um2 of logic and 1,436,709 um2 of fill in 2,251,400 um2), so a diode or a repair buffer has no free site, and the plan repaired after routing and filling, leaving new cells unrouted.
+     - high
+     - The script makes no repair and fails on a remaining antenna fault. A repair, if sign-off needs one, is a separate scripted stage that removes the fill under each new or resized cell, then routes, checks antennas and fills again.
+     - ``make revb`` (``build/flow/revb/revb.log``), sign-off's slack and antenna checks on revision B
+     - No repair was needed. The script's timing equals revision A's (setup +0.837 ns, hold +0.052 ns at fast, revb-1), and sign-off's slack check passes at every corner with hold +0.031 ns at fast (signoff-revb-1). No antenna fault was left.
+   * - 18
+     - The plan allowed inverter pairs and antenna diodes as added cells, against "only buffers and resized cells are added".
+     - medium
+     - Antenna faults on the rerouted nets are mended by the router's layer jumps, and the script fails if one is left. Inverter pairs are not allowed.
+     - ``make compare-revb`` (added and resized cells), sign-off's ``frozen`` check with ``logic``
+     - Two antenna faults on ring nets were mended by layer jumps, with no diode. ``make compare-revb`` finds 0 added and 0 resized cells, and ``frozen`` passes keeping ``logic``, ``ports``, ``clock_tree`` and ``pin_order`` (revb-1, signoff-revb-1).
+   * - 19
+     - The base of the moved-cell share was given as 33,356, but revision A has 42,581 standard cells without fill, diodes included. With the 121,498 fill cells counted, regenerated fill would move 74% of all cells.
+     - medium
+     - The base is 42,581, and the share is reported with and without fill. The script keeps every fill cell of revision A below the new core top.
+     - ``make compare-revb``, sign-off's ``cells_moved`` and its goal on revision B
+     - 0 of 42,577 standard cells moved, and 0 of 164,075 with fill (``make compare-revb``). Sign-off gives ``cells_moved`` = 0 and its goal passes (signoff-revb-1).
+   * - 20
+     - The supply pins change shape when the TopMetal1 straps are trimmed (31 full-height pin shapes on each net end at 1,302.965 um instead of 1,447.74 um), against the plan's rule that every pin but the ring pins keeps its shape.
+     - medium
+     - The rule applies to signal pins. Supply pins keep their x and width, and their top ends follow the new north edge. The integration notes say so.
+     - ``make compare-revb`` (signal pins), sign-off's ``grid`` check on revision B
+     - ``make compare-revb`` finds the 96 west, east and south signal pins unchanged. The grid check passes 7 of 7 items on revision B (signoff-revb-1).
+   * - 21
+     - The plan built no hand-off views for revision B, which exit criterion 4 requires.
+     - medium
+     - ``make handoff`` builds the same views for both revisions from their final databases.
+     - ``make handoff`` and its view check
+     - ``make handoff`` builds both revisions' views and the view check passes 8 of 8 on each. Its three failing cases are rejected (``make test-check-views``).
+   * - 22
+     - The plan fed revision B's drop analysis at chip TopMetal2 points that the section Power grid did not define, and it said the ceded strip held fill, where it held no cells at all.
+     - low
+     - The chip's TopMetal2 grid and the feed points are defined in section Power grid and written by ``scripts/chip_feeds.py``. The strip's contents are corrected.
+     - Sign-off's ``ir`` check on both revisions
+     - The drop is 0.089% on VDD and 0.088% on VSS for revision A (signoff-3, 470 and 441 feed points) and 0.089% on VDD for revision B (signoff-revb-1, 408 and 410 points).
+   * - 23
+     - The die area of revision B was given as 3,018,158 um2, while 2316.38 x 1302.965 um is 3,018,162 um2.
+     - low
+     - Corrected.
+     - Sign-off's ``die_area_um2`` figure on revision B
+     - Sign-off gives 3,018,162 um2 (signoff-revb-1).

@@ -80,3 +80,39 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - same routed DEF as route-1, byte for byte
+   * - overload-1, overload-2 (``doc/coefficients.rst``, section Overload margin)
+     - 0f91c91
+     - model, every mode and ratio
+     - -
+     - -
+     - -
+     - -
+     - -
+     - +3.4 dB SACD or more without an overload
+   * - signoff-3 (``revb_first.rst``)
+     - ec1f525, layout of route-1
+     - whole sign-off, PASS, fed at the chip's TopMetal2 crossings
+     - +0.982 setup, +0.779 recovery
+     - 0
+     - +0.031 (fast)
+     - -
+     - 0
+     - 814,691 um2 of cells, 44.8%, drop 0.089%
+   * - revb-1 (``revb_first.rst``)
+     - ec1f525
+     - revision B, GDS
+     - +0.837 flow estimate
+     - 0
+     - +0.052 (fast)
+     - -
+     - 0 router
+     - 49.6% utilization, 0 cells moved
+   * - signoff-revb-1 (``revb_first.rst``)
+     - ec1f525, layout of revb-1
+     - whole sign-off, FAIL on the record row only
+     - +0.982 setup, +0.779 recovery
+     - 0
+     - +0.031 (fast)
+     - -
+     - 0
+     - 814,691 um2 of cells, 49.6%, drop 0.089%

@@ -33,6 +33,17 @@ step "scan shift through every chain" make --no-print-directory scan-shift
 step "scan shift with the clock gates off scan_en" make --no-print-directory test-scan-shift
 step "unknown outputs after reset" make --no-print-directory xcheck
 step "unknown outputs with out_valid out of reset" make --no-print-directory test-xcheck
+step "revision B configuration" signoff validate signoff/dsrc_revb.toml
+step "revision A routed and streamed" make --no-print-directory gds
+step "revision B from revision A's layout" make --no-print-directory revb
+step "revision B against revision A" make --no-print-directory compare-revb
+step "comparison with a moved memory and a shifted pin" make --no-print-directory test-compare-revb
+step "revision B's netlist against revision A's" make --no-print-directory equiv-revb
+step "netlist equivalence with a changed gate" make --no-print-directory test-equiv-revb
+step "no TopMetal2 in either GDS" make --no-print-directory check-tm2 check-tm2-revb
+step "TopMetal2 check on an added shape" make --no-print-directory test-check-tm2
+step "hand-off views of both revisions" make --no-print-directory handoff
+step "view check on bad views" make --no-print-directory test-check-views
 
 mkdir -p build
 echo "$passed passed, $failed failed" | tee build/ci_summary.txt
