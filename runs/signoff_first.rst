@@ -35,8 +35,9 @@ Layout stages of route-1
      - +6.365 / +0.052
 
 Global routing left no gcell edge short of tracks (7 edges over the derated capacity with free
-tracks). Detailed routing ended with 0 violations, and two antenna diodes cleared the antenna
-check. The clock trees have 1,245 buffers on ``clk_core`` and 63 on ``clk_ring``. Hold repair inserted
+tracks). Detailed routing ended with 0 violations, and four antenna diodes cleared the antenna
+check, two placed at global routing and one in each incremental global route of the load repair
+(``GRT-0015`` in ``build/flow/groute.log`` and ``build/flow/route.log``). The clock trees have 1,245 buffers on ``clk_core`` and 63 on ``clk_ring``. Hold repair inserted
 735 buffers after the trees and 204 more at global routing. The worst hold endpoints of place-1
 were the SRAM ``A_DIN`` pins, whose library hold is about 1 ns.
 

@@ -1,0 +1,548 @@
+Gloxinia-DSRC integration notes
+===============================
+
+Gloxinia-DSRC is a flat hard block in IHP SG13G2 that converts eight DSD streams between the 44.1 kHz and 48 kHz families. In the chip it is placed between the serial input port on its west side and the DAC-side output port on its east side, with the host audio interface to the north. Its behaviour at the ports and registers is given in Gloxinia-DSRC interface, and how it is built is given in Gloxinia-DSRC specification.
+
+Two revisions ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps.
+
+Note that the cell is named ``dsrc`` in both revisions, in the DEF, the GDS, the LEF and the Liberty. Only the file names and Liberty library names of revision B carry ``dsrc_revb``. A chip can therefore hold one revision but not both.
+
+
+Outline
+-------
+
+The origin of both revisions is the south-west corner of the die. The SRAMs fill the western 62% of the block up to y 1,064 um, the burst engine and output link take the east column, and the ring node sits under the north pins.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Die (um)
+     - 2316.38 x 1447.74
+     - 2316.38 x 1302.965
+   * - Die area (um2)
+     - 3,353,516
+     - 3,018,162
+   * - Core (um)
+     - x 10.08 to 2305.92, y 11.34 to 1436.40
+     - x 10.08 to 2305.92, y 11.34 to 1300.32
+   * - Cell rows
+     - 377
+     - 341
+   * - North band (no cells)
+     - y 1302.97 to 1447.74
+     - none
+   * - Utilization, cells and SRAMs over the core
+     - 44.8% (signoff-3)
+     - 49.6% (``make clock-report-revb``)
+
+Revision B's north edge is 0.9 of revision A's height, placed on the kit's 5 nm grid just below 1302.966 um.
+
+
+The north band
+--------------
+
+The top-level floorplan keeps the strip above revision A's logic for the north neighbour, so that the neighbour can grow into it in a later stepping. Revision A therefore holds its northern 10% (144.8 um, from y 1302.97 um to the north edge) as a hard placement blockage. The band has no cells. It contains the wires of the 18 ring nets on their way to the north pins (Metal2 to Metal5), the Metal1 rails of the empty rows and the top ends of the TopMetal1 straps. Note that the hand-off LEF blocks the band like the rest of the outline, so the neighbour cannot use it while the chip holds revision A.
+
+The same plan set the side pins. Every west and east pin of revision A lies below 0.72 of its height (1042.4 um), which is 80% of revision B's height, so that revision B could keep them where they are.
+
+Revision B cedes the band. The script removed the band's rows and blockage, cut the TopMetal1 straps and supply pins at the new edge, moved each ring pin down by 144.775 um with its x, layer, shape and order unchanged, and routed the 18 ring nets again. It moved, added and removed no cell. ``make compare-revb`` on the two routed layouts reports 0 of 42,577 standard cells moved, the 14 SRAMs in place and the 96 west, east and south pins unchanged.
+
+Because the band is gone, the cell rows of revision B reach close to the new north edge. The top row ends 2.645 um below it, and the well of its cells (NWell, on VDD) reaches to 2.255 um below it. In revision A the same cells lie 147.42 um below the north edge. Keep this in mind when you place the north neighbour against revision B (section Keep-outs and halos).
+
+
+Pins
+----
+
+Every signal pin is a single rectangle that touches the die edge, 0.72 um deep and 0.20 um wide. The west, east and south pins are the same in both revisions. The north pins keep their x and move with the edge. The exact place of every pin is in the hand-off pin order (``NAME.pins.csv``, section Hand-off views).
+
+.. list-table:: Signal pins by edge (pin centres)
+   :header-rows: 1
+   :widths: 10 44 8 22 16
+
+   * - Edge
+     - Ports, in order from south or west
+     - Layer
+     - Range (um)
+     - Pitch (um)
+   * - West
+     - ``in_data[0]`` to ``in_data[31]``, ``in_chan[0]`` to ``in_chan[2]``, ``in_valid``, ``in_ready``
+     - Metal3
+     - y 136.92 to 276.36
+     - 3.78 or 4.20
+   * - East
+     - ``out_data[0]`` to ``out_data[31]``, ``out_chan[0]`` to ``out_chan[2]``, ``out_valid``, ``out_ready``
+     - Metal3
+     - y 367.92 to 790.44
+     - 11.34 or 11.76
+   * - South
+     - ``scan_in[0]`` to ``scan_in[7]``, ``rst_ring_n``, ``clk_ring``, ``scan_en``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``scan_out[0]`` to ``scan_out[7]``
+     - Metal4
+     - x 1502.88 to 2248.32
+     - 35.04 or 35.52
+   * - North
+     - ``ring_in_data[0]`` to ``ring_in_data[7]``, ``ring_in_frame``, ``ring_out_data[0]`` to ``ring_out_data[7]``, ``ring_out_frame``
+     - Metal4
+     - x 701.28 to 920.16, at y 1447.74 (A) or 1302.965 (B)
+     - 12.48 or 12.96
+
+The clocks, resets and test controls are the six pins in the middle of the south edge.
+
+.. list-table:: Clock, reset and test pins on the south edge
+   :header-rows: 1
+
+   * - Port
+     - x (um)
+   * - ``rst_ring_n``
+     - 1786.56
+   * - ``clk_ring``
+     - 1822.08
+   * - ``scan_en``
+     - 1857.60
+   * - ``test_mode``
+     - 1893.12
+   * - ``clk_core``
+     - 1928.64
+   * - ``rst_core_n``
+     - 1964.16
+
+The block was timed with every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF. Link inputs go straight to flops and link outputs come from flops, so no path runs from port to port.
+
+
+Supply and the chip's TopMetal2 grid
+------------------------------------
+
+The block has one supply net, ``VDD``, and one ground, ``VSS``. The SRAMs' array and periphery supplies are tied to ``VDD`` inside. The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide, which run from the south edge to the north edge. A ``VSS`` strap and a ``VDD`` strap form a pair 6.2 um apart (centre to centre), and the pairs repeat every 75.6 um.
+
+.. list-table:: Supply pins (TopMetal1)
+   :header-rows: 1
+
+   * - Net
+     - Full-height straps
+     - Strap centres (um)
+     - Short pieces over the SRAM rows, centres (um)
+   * - ``VDD``
+     - 31
+     - x 35.18 + n x 75.6, for n = 0 to 30
+     - x 437.88 and 808.52
+   * - ``VSS``
+     - 31
+     - x 28.98 + n x 75.6, for n = 0 to 30
+     - x 444.44, 815.08 and 949.56
+
+In revision A the straps end at y 1447.74 um, and in revision B they are cut to end at the new edge, y 1302.965 um. Their x and width are the same in both.
+
+The block does not feed itself. You must draw the chip's TopMetal2 grid below over it and place TopVia2 wherever a chip strap crosses a block strap of the same net. Sign-off's static drop analysis of both revisions assumes exactly this grid (the specification, section Power grid, "Chip feed").
+
+.. list-table:: Chip TopMetal2 grid over the block
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Direction
+     - horizontal, across the block's TopMetal1 straps
+   * - Width
+     - 10 um
+   * - Pitch of each net
+     - 100 um
+   * - Centre lines, from the block's south edge
+     - ``VDD`` at 25 um and ``VSS`` at 75 um, plus multiples of 100 um
+   * - Straps over revision A
+     - 15 ``VDD`` (25 to 1425 um), 14 ``VSS`` (75 to 1375 um)
+   * - Straps over revision B
+     - 13 ``VDD`` (25 to 1225 um), 13 ``VSS`` (75 to 1275 um)
+   * - Feed points (crossings with TopVia2)
+     - 470 ``VDD`` and 441 ``VSS`` on revision A, 408 ``VDD`` and 410 ``VSS`` on revision B
+
+The gap between neighbouring chip straps is 40 um, which keeps the kit's 5 um spacing of wide TopMetal2 lines (TM2.bR). A grid at another offset but the same pitch still feeds every block strap at least once in every 100 um of its length, but the drop figures below were computed for this offset only.
+
+The drop is computed with each feed point as an ideal source. The drop of the chip's TopMetal2 grid, bumps and package comes on top of it, and the specification's 3% per rail covers the sum.
+
+.. list-table:: Static drop at 1.2 V and the sign-off power (section Power)
+   :header-rows: 1
+
+   * - Revision (run)
+     - ``VDD``
+     - ``VSS``
+   * - A (signoff-3)
+     - 0.089% (1.07 mV)
+     - 0.088% (1.05 mV)
+   * - B (signoff-revb-1)
+     - passed, at most 3%, figure not kept
+     - passed, at most 3%, figure not kept
+
+The report of signoff-revb-1 was emptied by the next sign-off run of revision B before its figures were read, so for revision B these notes give the verdicts of its checks and the few figures that its log prints.
+
+
+TopMetal2
+---------
+
+TopMetal2 belongs to the chip. The block draws no shape on it, on any datatype, in either revision. ``make check-tm2`` and ``make check-tm2-revb`` read each GDS through its whole hierarchy, the kit's SRAM and cell layouts included, and count the shapes on every TopMetal2 datatype of the kit's layer map.
+
+.. list-table:: TopMetal2 check
+   :header-rows: 1
+
+   * - GDS
+     - Shapes on layer 134, all datatypes
+     - Result
+   * - revision A, ``build/flow/dsrc.gds`` (``make check-tm2``)
+     - 0
+     - pass
+   * - revision B, ``build/flow/revb/dsrc_revb.gds`` (``make check-tm2-revb``)
+     - 0
+     - pass
+
+The block's signal wires stay on Metal1 to Metal5, and TopMetal1 carries only its supply straps.
+
+
+Keep-outs and halos
+-------------------
+
+The hand-off LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline of each revision. The chip can therefore route over the block only on TopMetal2, in the gaps of its own grid, and it reaches the block's signals only at the pins on the edges.
+
+Shapes of the block reach the die edge in three places, and a neighbour placed against the block must keep the kit's spacing to them:
+
+* the signal pins, on Metal3 (west and east) and Metal4 (south and north)
+* the TopMetal1 straps and supply pins, which end on the south and the north edge
+* in revision B, the top cell row, whose NWell, Metal1 rail and Activ end 2.255, 2.425 and 2.495 um below the north edge
+
+Inside the block, no cell lies within 10.08 um of the west edge, 10.46 um of the east edge or 11.34 um of the south edge. The highest cells end at y 1300.32 um in both revisions, which is 147.42 um below revision A's north edge and 2.645 um below revision B's.
+
+The block's own halos need no action from you, but they explain its layout. Cell rows are cut 2 um beside and 3 um above and below each SRAM, because a flipped row closer to an SRAM puts its NWell nearer than the kit's 1.8 um (NW.b1) to the SRAM's. Some SRAMs in each row stand 30 um apart so that vertical wires can pass on Metal2 and Metal4, and wires that cross an SRAM run on Metal5.
+
+
+Clocks
+------
+
+The block has two clocks, each with its own port and tree. ``clk_core`` runs at 137.5 MHz (7.272 ns) and drives every unit but the ring node, and the 14 SRAMs. ``clk_ring`` runs at 25 MHz (40 ns), is asynchronous to ``clk_core`` and drives the 203 registers of the ring node. Both clocks run at 40 ns in scan shift.
+
+The port budgets of the specification (section Timing budgets) are counted from the mean arrival of each clock at the block's registers, not from the clock pin. The block's insertion delay is therefore inside neither your share nor the block's. Time the chip so that ``clk_core`` reaches the block's registers when it reaches the source and receiver registers of the west and east links. In practice you drive the block's ``clk_core`` pin earlier than the neighbours' registers by the mean insertion delay in the table below, at each corner. The same holds for ``clk_ring`` and the ring neighbours, though a 20 ns budget leaves more room. The chip's share of each budget is 2.9 ns on the west link, 3.3 ns on the east link and 20 ns on the ring ports, and 20 ns on every port in scan shift.
+
+The tables give the insertion delay, from the clock pin to the clock pins of the registers, taken midway between early and late arrival. The port registers are the registers that the link, ring and scan ports reach, and their offset is their worst distance from the mean arrival. The SRAM clock pins are clocked early on purpose, up to 0.4 ns ahead of the register mean, to give their slow read paths room.
+
+.. list-table:: Mean clock arrival at the registers and worst port register offset, revision A (run signoff-3)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ns)
+     - Offset, ``func`` (ns)
+     - Offset, ``shift`` (ns)
+   * - ``clk_core``
+     - slow, 1.08 V, 125 C
+     - 1.747
+     - 0.066 (123 registers)
+     - 0.125 (6,620 registers)
+   * - ``clk_core``
+     - typical, 1.2 V, 25 C
+     - 1.115
+     - 0.050
+     - 0.100
+   * - ``clk_core``
+     - fast, 1.32 V, -40 C
+     - 0.757
+     - 0.039
+     - 0.091
+   * - ``clk_ring``
+     - slow
+     - 1.690
+     - 0.029 (71 registers)
+     - 0.035 (203 registers)
+   * - ``clk_ring``
+     - typical
+     - 1.069
+     - 0.021
+     - 0.021
+   * - ``clk_ring``
+     - fast
+     - 0.717
+     - 0.021
+     - 0.022
+
+Sign-off holds the port registers to 0.5 ns of the mean on ``clk_core`` and 1.2 ns on ``clk_ring`` in ``func``, and to 1.2 ns in ``shift``, where every register is a port register through its chain. Its clock skew figure is 0.199 ns and the worst clock pin transition 58.3 ps at the typical corner (limit 150 ps). The mean arrival is the same in both modes. signoff-revb-1 passed the same clock check on revision B, whose trees are those of revision A, but its figures were not kept (section Supply and the chip's TopMetal2 grid).
+
+``make clock-report`` and ``make clock-report-revb`` give the spread of the trees at the slow and fast corners. They extract the wires with the layout flow's rules, without sign-off's 12% added capacitance at the slow corner, so their arrivals are about 0.1 ns earlier there than sign-off's. The two revisions give the same figures to the picosecond, and both modes give the same arrivals.
+
+.. list-table:: Insertion delay by group of sinks, both revisions (``make clock-report``, ``make clock-report-revb``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow, min / mean / max (ns)
+     - Slow offset (ns)
+     - Fast, min / mean / max (ns)
+     - Fast offset (ns)
+   * - ``clk_core``
+     - 6,620 registers
+     - 1.572 / 1.643 / 1.725
+     -
+     - 0.684 / 0.721 / 0.778
+     -
+   * - ``clk_core``
+     - 14 SRAM clock pins
+     - 1.288 / 1.322 / 1.339
+     - -0.355 (limit -0.4)
+     - 0.574 / 0.598 / 0.617
+     - -0.147
+   * - ``clk_core``
+     - 37 west link registers
+     - 1.645 / 1.651 / 1.658
+     - 0.016
+     - 0.718 / 0.722 / 0.725
+     - 0.004
+   * - ``clk_core``
+     - 73 east link registers
+     - 1.584 / 1.613 / 1.622
+     - 0.059
+     - 0.691 / 0.701 / 0.708
+     - 0.030
+   * - ``clk_ring``
+     - 203 registers
+     - 1.570 / 1.592 / 1.626
+     -
+     - 0.683 / 0.693 / 0.700
+     -
+   * - ``clk_ring``
+     - 70 ring port registers
+     - 1.570 / 1.596 / 1.621
+     - 0.029
+     - 0.683 / 0.691 / 0.700
+     - 0.010
+
+The offset of a group is its worst distance from the register mean, and for the SRAMs it is how far the earliest SRAM clock pin comes ahead of it. The ``clk_core`` tree has 1,303 cells (72 of them clock gates) and the ``clk_ring`` tree 71 (8 clock gates).
+
+
+Resets
+------
+
+Each clock domain has an active-low reset port. Each is asserted asynchronously and released through two flops of its own domain, so you can assert and release them at any time relative to the clocks. Inside the block the path from each reset port to its synchroniser is held to one ``clk_core`` period (7.272 ns).
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Port
+     - Minimum length
+     - After release
+   * - ``rst_core_n``
+     - 160 ns, with both clocks running
+     - With no table transfer pending and ``CTRL.run`` still 1, the converter starts again by itself and ``in_ready`` rises at the 270th rising edge of ``clk_core`` after ``rst_core_n`` rises. A table transfer that was pending during the reset finishes within 7 rising edges of ``clk_ring`` after the release, and a table frame sent before that is refused.
+   * - ``rst_ring_n``
+     - 160 ns, with both clocks running
+     - The ring node takes bytes from the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, starting at the next byte with ``ring_in_frame`` high. All ring registers are 0, so the converter stays stopped.
+
+The minimum is four ``clk_ring`` periods. A shorter reset can leave a handshake between the clocks half done, and the specification (section Clocks and resets) derives the figure. Both clocks must run during every reset.
+
+The two resets need no order. You can apply either alone, or both together, and the testbench covers all three. At power-up do this:
+
+#. Start both clocks, and hold ``test_mode`` and ``scan_en`` at 0.
+#. Assert both resets for at least 160 ns.
+#. Release them. Any order is allowed.
+#. Over the ring, load the FIR tables and the resampler coefficients, whose values are given in Filter and shaper coefficients. Tables can be written only while ``CTRL.run`` is 0.
+#. Write ``MODE``, ``RATIO_N`` and ``RATIO_D``, then write ``CTRL.run = 1``.
+
+The SRAM contents have no defined value at power-up, and no reset changes them. You therefore load the tables once after power-up, and they stay valid through later resets. ``RATIO_N`` and ``RATIO_D`` reset to 0, so a start is refused until you have written a valid ratio. After the start the converter needs 264 ``clk_core`` cycles before ``in_ready`` can rise (Gloxinia-DSRC interface, section Starting and stopping).
+
+
+Scan
+----
+
+Every flop of the block is a scan flop (``sg13g2_sdfrbp_1``), 6,823 in all, on eight chains. Each chain holds the flops of one clock only, so no chain crosses between the clocks. The chains are the same in both revisions, because revision B changes no cell.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+   * - 0 to 4
+     - ``scan_in[0]`` to ``scan_in[4]``
+     - ``scan_out[0]`` to ``scan_out[4]``
+     - ``clk_core``
+     - 946 each
+   * - 5 and 6
+     - ``scan_in[5]``, ``scan_in[6]``
+     - ``scan_out[5]``, ``scan_out[6]``
+     - ``clk_core``
+     - 945 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk_ring``
+     - 203
+
+For the whole scan test you hold ``test_mode`` at 1. It makes each reset synchroniser pass its reset port straight through, so the reset ports act on the flops directly, and you must hold both reset ports high while you shift. Assert ``scan_en`` to shift and release it to capture. ``scan_en`` also drives the test enable of every clock gate, which keeps the gated clocks running during shift. Shift both clocks at 25 MHz (40 ns). The tester may drive both clocks from one source.
+
+The block is timed for this in mode ``shift``: both clocks at 40 ns, ``test_mode`` held at 1, and every port, ``scan_en`` included, with a 20 ns budget. ``scan_en`` reaches registers of both clocks and is timed against each. Capture is timed only at 40 ns. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
+
+The first flop of each synchroniser captures a signal from the other clock, so its value after a capture cycle is unknown. Treat those flops as unknown in your patterns. No chain ends on one, so an unknown never drives a ``scan_out`` pin in the first shift cycle.
+
+No scan description file is handed off. The chain order is in the hand-off netlist, from ``scan_in[k]`` through the scan inputs of the flops to ``scan_out[k]``. ``make scan-shift`` shifts a pattern through every chain of a netlist in simulation. It passed on revision A in run release-1 and on revision B's routed netlist (``make scan-shift-revb``), each chain in exactly its length.
+
+
+What the chip must add
+----------------------
+
+Sign-off judged the block on its own. The following belong to the chip, and none of them has a result on the block.
+
+Metal fill and density. The layout has no metal fill, and the kit's density rules have not been run on it. They are global and windowed rules over the chip, so you must fill the chip with the block in it and check them there. The kit's filler scripts and its density deck serve for both.
+
+.. list-table:: The kit's density rules (not run on the block)
+   :header-rows: 1
+
+   * - Layers
+     - Global density
+     - In every 800 x 800 um window
+   * - Metal1 to Metal5 (M1.j, M1.k, Mn.j, Mn.k, MFil.h, MFil.k)
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1, TopMetal2 (TM1.c, TM1.d, TM2.c, TM2.d)
+     - 25% to 70%
+     -
+   * - Activ (AFil.g to AFil.g3)
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly (GFil.g)
+     - at least 15%
+     -
+
+Antennas. Sign-off checks antennas by the rules of the kit's technology LEF, and both revisions pass with 4 antenna diodes. The kit's stricter antenna deck (the antenna rules of its KLayout deck) has no result on the block yet. Run it on the chip's GDS. A chip wire that reaches an input pin adds to the antenna of the gates behind it, so the chip's router needs the antenna figures that the hand-off LEF gives for each pin.
+
+TopMetal2 grid. Draw the grid of section Supply and the chip's TopMetal2 grid, with its TopVia2.
+
+Bumps or pads. The chip has not fixed its bump or pad positions, so no drop analysis from them has been made. Feed the TopMetal2 grid from them and show that the whole drop, the block's share above included, stays within 3% on each rail.
+
+
+Power
+-----
+
+Sign-off computes the power at the typical corner (1.2 V, 25 C) in mode ``func``, with the activity of the testbench's workload run (``test=workload``, seed 1). That run holds the input valid and the output ready, so the burst engine runs at its full capacity (969 output bits per 1,000 cycles against the 715 that eight channels of DSD256 need). The figure is therefore expected to be above what eight channels of DSD256 at their own rate draw.
+
+.. list-table:: Power on the workload run, typical corner
+   :header-rows: 1
+
+   * - Part
+     - Revision A, signoff-3 (mW)
+     - Revision B, signoff-revb-1 (mW)
+   * - Total
+     - 24.18
+     - 24.18
+   * - Internal
+     - 19.42
+     - not kept
+   * - Switching
+     - 4.75
+     - not kept
+   * - Leakage
+     - 0.012
+     - not kept
+   * - Registers
+     - 10.28
+     - not kept
+   * - SRAMs
+     - 6.73
+     - not kept
+   * - Clock trees
+     - 4.47
+     - not kept
+   * - Other logic
+     - 2.70
+     - not kept
+
+The parts of each set add up to the total. The activity comes from a simulation without cell delays, so glitch power is left out. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its total matches revision A's and its parts are expected to match as well. Power at the slow and fast corners has not been computed.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both revisions, revision A's into ``build/handoff/dsrc`` and revision B's into ``build/handoff/dsrc_revb``. ``make handoff-views`` and ``make handoff-revb`` build one revision each. Each view is made from the revision's final routed layout, the one that sign-off checked, and ``NAME`` below is ``dsrc`` or ``dsrc_revb``. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - File
+     - Contents
+     - Use it for
+   * - ``NAME.gds``
+     - the GDS that sign-off checked, top cell ``dsrc``
+     - chip assembly, chip DRC and LVS
+   * - ``NAME.lef``
+     - the abstract: outline, pins with their antenna figures, and obstructions on Metal1 to TopMetal1 over the whole outline
+     - chip floorplan, placement and routing
+   * - ``NAME.pins.csv``
+     - every pin with its edge, order along the edge, layer, centre and box, and the supply pins by the box around their shapes
+     - checking the chip's connections and the neighbours' pin plans
+   * - ``NAME.v``
+     - the netlist without fill cells and antenna diodes
+     - gate-level simulation of the chip, equivalence checks and flat chip timing with the SPEF
+   * - ``NAME.physical.v``
+     - the netlist with every cell and its supply connections
+     - chip LVS and power analysis
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - the block's constraints of each mode as the timer holds them at the slow corner
+     - timing the block alone from its netlist and SPEF, and as the record of the port budgets
+   * - ``NAME.func_slow.lib``, ``NAME.func_fast.lib``, ``NAME.shift_slow.lib``, ``NAME.shift_fast.lib``
+     - a timing model of one cell, ``dsrc``, for each mode and corner
+     - chip timing with the block as a black box
+   * - ``NAME.slow_1p08V_125C.spef``, ``NAME.typ_1p20V_25C.spef``, ``NAME.fast_1p32V_m40C.spef``
+     - the block's wires at each extraction corner, the kit's nominal capacitance times 1.12, 1 and 0.88
+     - flat chip timing and power with ``NAME.v``
+
+Note these points when you use them:
+
+* The fast Liberty takes the cells at 1.32 V and -40 C and the SRAMs at 1.32 V and -55 C, the kit's nearest SRAM view. There is no typical Liberty.
+* The Liberty's clock to output arcs are without the block's 5% derate, and its setup and hold arcs include it. Time the chip with the same derates, so that the output arcs get theirs.
+* The Liberty was written without the ports' driving cell, so its input arcs follow the transition that your driver gives.
+* In the SDC files each port delay names, as its reference pin, the clock pin of the register nearest the mean clock arrival at the slow corner. They need nothing beyond standard SDC.
+* No scan description is handed off (section Scan).
+
+Both sets of views are built, in ``build/handoff/dsrc`` and ``build/handoff/dsrc_revb``, and the view check passes on both with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps.
+
+
+What was run
+------------
+
+Both revisions went through the whole sign-off on their GDS with the same limits, in both modes at every corner. Revision A passed. Revision B passed every check but ``record``, which failed only because the run table had no row for ``dsrc_revb`` yet, so run signoff-revb-1 is not a sign-off of revision B. A run with ``--record`` is needed for that.
+
+.. list-table:: Sign-off of both revisions
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (signoff-3)
+     - Revision B (signoff-revb-1)
+   * - Verdict
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF FAIL on ``record`` alone, 31 checks passed
+   * - Worst setup or recovery slack, slow corner
+     - +0.779 ns (recovery, setup alone +0.982 ns)
+     - +0.779 ns
+   * - Hold slack, fast corner
+     - +0.031 ns
+     - +0.031 ns
+   * - DRC, LVS, antennas
+     - 0 markers, clean, 0 faults
+     - passed
+   * - Static drop
+     - 0.089% on ``VDD``
+     - passed, figure not kept
+   * - Power on the workload
+     - 24.18 mW
+     - 24.18 mW
+   * - Standard cells moved against revision A
+     -
+     - 0
+
+The project's own checks were run on the same layouts: ``make compare-revb`` (pins, outline, SRAMs and cells of revision B against revision A), ``make equiv-revb`` (revision B's netlist proved equal to revision A's), ``make check-tm2`` and ``make check-tm2-revb``, ``make scan-shift`` and ``make scan-shift-revb``, and ``make clock-report`` and ``make clock-report-revb``.
+
+The following were not run on either revision:
+
+* metal fill and the kit's density rules
+* the kit's stricter antenna deck
+* a drop analysis fed from bump or pad positions, and the drop of the chip's TopMetal2 grid
+* timing of the block inside the chip, with its neighbours' real clock arrival and wires
+
