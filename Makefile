@@ -24,7 +24,7 @@ ROUTE := flow/route.tcl flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts groute route gds doc-pictures revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
+.PHONY: all synth floorplan place cts groute route gds doc-pictures antenna-strict test-antenna-strict revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
 
 all: place picture
 
@@ -168,6 +168,23 @@ test-equiv-revb: $(OUT)/equiv_revb/passed
 	    > $(CHECKS)/cases/equiv_revb/equiv.log 2>&1
 	grep -E "NOT-EQUIVALENT" $(CHECKS)/cases/equiv_revb/equiv.log | tail -1
 	@echo "equiv-revb rejects the netlist with a changed gate, as it must"
+
+# The kit's antenna deck made stricter, on both GDS files
+# It runs outside sign-off and the own checks, because it takes about ten minutes a revision.
+antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds
+	@status=0; \
+	scripts/antenna_strict.sh $(OUT)/dsrc.gds dsrc build/antenna/dsrc || status=1; \
+	scripts/antenna_strict.sh $(REVB)/dsrc_revb.gds dsrc build/antenna/dsrc_revb || status=1; \
+	exit $$status
+
+# Stricter antenna check on a gate with a long Metal1 wire and no diode
+test-antenna-strict:
+	mkdir -p build/antenna/case
+	python3 tests/cases/antenna_strict/long_wire.py build/antenna/case/long_wire.gds
+	! scripts/antenna_strict.sh build/antenna/case/long_wire.gds dsrc build/antenna/case/run \
+	    | tee build/antenna/case/long_wire.log
+	grep -q "^antenna_strict: Ant.b_Metal1: 1 markers" build/antenna/case/long_wire.log
+	@echo "antenna-strict rejects the gate with the long wire, as it must"
 
 # Chip feed points for the drop analysis, from each routed DEF
 FEEDS := build/feeds
