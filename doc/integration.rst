@@ -410,7 +410,7 @@ Metal fill and density. The layout has no metal fill, and the kit's density rule
      - at least 15%
      -
 
-Antennas. Sign-off checks antennas by the rules of the kit's technology LEF, and both revisions pass with 4 antenna diodes. The kit's stricter antenna deck (the antenna rules of its KLayout deck) has no result on the block yet. Run it on the chip's GDS. A chip wire that reaches an input pin adds to the antenna of the gates behind it, so the chip's router needs the antenna figures that the hand-off LEF gives for each pin.
+Antennas. Sign-off checks antennas by the rules of the kit's technology LEF, and both revisions pass with 4 antenna diodes. The kit's antenna deck, made stricter as the kit's notes describe so that a diode reached only through a higher metal does not count, finds no marker in either GDS (``make antenna-strict``, run antenna-1). A chip wire that reaches an input pin adds to the antenna of the gates behind it, so the chip's router needs the antenna figures that the hand-off LEF gives for each pin.
 
 TopMetal2 grid. Draw the grid of section Supply and the chip's TopMetal2 grid, with its TopVia2.
 
@@ -542,7 +542,6 @@ The project's own checks were run on the same layouts: ``make compare-revb`` (pi
 The following were not run on either revision:
 
 * metal fill and the kit's density rules
-* the kit's stricter antenna deck
 * a drop analysis fed from bump or pad positions, and the drop of the chip's TopMetal2 grid
 * timing of the block inside the chip, with its neighbours' real clock arrival and wires
 

@@ -116,3 +116,12 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - 814,691 um2 of cells, 49.6%, drop 0.089%
+   * - antenna-1 (this table)
+     - 07261ba, layouts of route-1 and revb-1
+     - stricter antenna deck on both GDS files
+     - -
+     - -
+     - -
+     - -
+     - 0 markers on each
+     - -
