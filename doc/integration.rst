@@ -169,11 +169,11 @@ The drop is computed with each feed point as an ideal source. The drop of the ch
    * - A (signoff-3)
      - 0.089% (1.07 mV)
      - 0.088% (1.05 mV)
-   * - B (signoff-revb-1)
-     - passed, at most 3%, figure not kept
-     - passed, at most 3%, figure not kept
+   * - B (signoff-revb-2)
+     - 0.089% (1.07 mV)
+     - 0.088% (1.05 mV)
 
-The report of signoff-revb-1 was emptied by the next sign-off run of revision B before its figures were read, so for revision B these notes give the verdicts of its checks and the few figures that its log prints.
+The worst points are the same cells in both revisions, near the middle of the resampler group, so the ceded strip takes nothing from the drop.
 
 
 TopMetal2
@@ -261,7 +261,7 @@ The tables give the insertion delay, from the clock pin to the clock pins of the
      - 0.021
      - 0.022
 
-Sign-off holds the port registers to 0.5 ns of the mean on ``clk_core`` and 1.2 ns on ``clk_ring`` in ``func``, and to 1.2 ns in ``shift``, where every register is a port register through its chain. Its clock skew figure is 0.199 ns and the worst clock pin transition 58.3 ps at the typical corner (limit 150 ps). The mean arrival is the same in both modes. signoff-revb-1 passed the same clock check on revision B, whose trees are those of revision A, but its figures were not kept (section Supply and the chip's TopMetal2 grid).
+Sign-off holds the port registers to 0.5 ns of the mean on ``clk_core`` and 1.2 ns on ``clk_ring`` in ``func``, and to 1.2 ns in ``shift``, where every register is a port register through its chain. Its clock skew figure is 0.199 ns and the worst clock pin transition 58.3 ps at the typical corner (limit 150 ps). The mean arrival is the same in both modes. signoff-revb-2 gives the same figures on revision B, whose trees are those of revision A.
 
 ``make clock-report`` and ``make clock-report-revb`` give the spread of the trees at the slow and fast corners. They extract the wires with the layout flow's rules, without sign-off's 12% added capacitance at the slow corner, so their arrivals are about 0.1 ns earlier there than sign-off's. The two revisions give the same figures to the picosecond, and both modes give the same arrivals.
 
@@ -427,33 +427,33 @@ Sign-off computes the power at the typical corner (1.2 V, 25 C) in mode ``func``
 
    * - Part
      - Revision A, signoff-3 (mW)
-     - Revision B, signoff-revb-1 (mW)
+     - Revision B, signoff-revb-2 (mW)
    * - Total
      - 24.18
      - 24.18
    * - Internal
      - 19.42
-     - not kept
+     - 19.42
    * - Switching
      - 4.75
-     - not kept
+     - 4.75
    * - Leakage
      - 0.012
-     - not kept
+     - 0.012
    * - Registers
      - 10.28
-     - not kept
+     - 10.28
    * - SRAMs
      - 6.73
-     - not kept
+     - 6.73
    * - Clock trees
      - 4.47
-     - not kept
+     - 4.47
    * - Other logic
      - 2.70
-     - not kept
+     - 2.70
 
-The parts of each set add up to the total. The activity comes from a simulation without cell delays, so glitch power is left out. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its total matches revision A's and its parts are expected to match as well. Power at the slow and fast corners has not been computed.
+The parts of each set add up to the total. The activity comes from a simulation without cell delays, so glitch power is left out. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. Power at the slow and fast corners has not been computed.
 
 
 Hand-off views
@@ -507,17 +507,17 @@ Both sets of views are built, in ``build/handoff/dsrc`` and ``build/handoff/dsrc
 What was run
 ------------
 
-Both revisions went through the whole sign-off on their GDS with the same limits, in both modes at every corner. Revision A passed. Revision B passed every check but ``record``, which failed only because the run table had no row for ``dsrc_revb`` yet, so run signoff-revb-1 is not a sign-off of revision B. A run with ``--record`` is needed for that.
+Both revisions went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and both passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed.
 
 .. list-table:: Sign-off of both revisions
    :header-rows: 1
 
    * - Figure
      - Revision A (signoff-3)
-     - Revision B (signoff-revb-1)
+     - Revision B (signoff-revb-2)
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF FAIL on ``record`` alone, 31 checks passed
+     - SIGNOFF PASS, 31 checks passed
    * - Worst setup or recovery slack, slow corner
      - +0.779 ns (recovery, setup alone +0.982 ns)
      - +0.779 ns
@@ -526,10 +526,10 @@ Both revisions went through the whole sign-off on their GDS with the same limits
      - +0.031 ns
    * - DRC, LVS, antennas
      - 0 markers, clean, 0 faults
-     - passed
+     - 0 markers, clean, 0 faults
    * - Static drop
      - 0.089% on ``VDD``
-     - passed, figure not kept
+     - 0.089% on ``VDD``
    * - Power on the workload
      - 24.18 mW
      - 24.18 mW

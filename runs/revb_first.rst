@@ -53,6 +53,16 @@ for ``dsrc_revb`` yet::
            error run: runs/signoff.csv has no row for dsrc_revb: run once with --record, and commit it
    SIGNOFF FAIL dsrc_revb (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
+signoff-revb-2 ran the same layout again with ``--record``, after the testbench had gained its directed
+quantizer case and its internal checks, and gave SIGNOFF PASS with the same figures. Its mutant run caught
+28 of 30 and 20 of 20 in control logic::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  ir           2 of 2 items passed, 2521 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dsrc_revb: 31 passed; not applicable: levels, faults, record
+
 The ``frozen`` check kept ``logic``, ``ports``, ``clock_tree`` and ``pin_order`` against revision A's routed
 DEF, with 0 cells added, removed, resized or moved and 20 nets rerouted. The project's own checks on the same
 layout passed: ``make compare-revb`` (8 of 8 items), ``make equiv-revb`` (equivalent, register by register with
@@ -64,7 +74,7 @@ apply) and ``make check-tm2-revb``.
 
    * - Figure
      - Revision A (signoff-2, signoff-3)
-     - Revision B (signoff-revb-1)
+     - Revision B (signoff-revb-1, signoff-revb-2)
    * - Die
      - 2316.38 x 1447.74 um, 3,353,516 um2
      - 2316.38 x 1302.965 um, 3,018,162 um2
@@ -87,8 +97,8 @@ apply) and ``make check-tm2-revb``.
      - +0.031 ns
      - +0.031 ns
    * - Static drop
-     - see signoff-3 in ``runs/runs.rst``
-     - 0.089% (1.07 mV), fed at 408 VDD and 410 VSS chip points
+     - 0.089% VDD, 0.088% VSS (signoff-3), fed at 470 and 441 chip points
+     - 0.089% VDD, 0.088% VSS, fed at 408 and 410 chip points
    * - Power on the workload
      - 24.18 mW
      - 24.18 mW

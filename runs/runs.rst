@@ -125,3 +125,12 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0 markers on each
      - -
+   * - signoff-revb-2 (``revb_first.rst``)
+     - c1211bc, layout of revb-1
+     - whole sign-off with ``--record``, PASS
+     - +0.982 setup, +0.779 recovery
+     - 0
+     - +0.031 (fast)
+     - -
+     - 0
+     - 814,691 um2 of cells, 49.6%, drop 0.089%, mutants 28/30 and 20/20

@@ -15,3 +15,20 @@ dsrc,setup_slack_ns,0.779261
 dsrc,synth_cells,33342
 dsrc,timed_endpoints,36738
 dsrc,wire_length_um,2.66241e+06
+dsrc_revb,bench_out_bits_per_kcycle,969
+dsrc_revb,bench_workload_end_ns,1.68922e+06
+dsrc_revb,bench_workload_start_ns,1.22846e+06
+dsrc_revb,cell_area_um2,814691
+dsrc_revb,core_area_um2,2.95929e+06
+dsrc_revb,die_area_um2,3.01816e+06
+dsrc_revb,excepted_endpoints,710
+dsrc_revb,exceptions,13
+dsrc_revb,hold_slack_ns,0.031261
+dsrc_revb,max_delays_ns,7.272
+dsrc_revb,moved_cell_share,0
+dsrc_revb,period_ns,7.272
+dsrc_revb,power_mw,24.1825
+dsrc_revb,setup_slack_ns,0.779261
+dsrc_revb,synth_cells,33342
+dsrc_revb,timed_endpoints,36738
+dsrc_revb,wire_length_um,2.65981e+06
