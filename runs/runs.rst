@@ -134,3 +134,12 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - 814,691 um2 of cells, 49.6%, drop 0.089%, mutants 28/30 and 20/20
+   * - release-2, release 1.0 (``release_1_0.rst``)
+     - cc949ff, clean clone
+     - make signoff, make handoff and signoff --release on both revisions, PASS
+     - +0.982 setup, +0.779 recovery
+     - 0
+     - +0.031 (fast)
+     - -
+     - 0
+     - same routed DEFs as route-1 and revb-1, byte for byte
