@@ -210,7 +210,7 @@ signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds feeds
 	exit $$status
 
 # Checks that the sign-off command does not make, on the same builds
-# The RTL is shared, so the four-state check runs once for both revisions.
+# Both revisions have one RTL, so the four-state check runs once for them.
 OWN_CHECKS := scan-shift scan-shift-revb xcheck clock-report clock-report-revb check-floorplan check-floorplan-revb \
     compare-revb check-tm2 check-tm2-revb equiv-revb
 
