@@ -15,7 +15,12 @@ OUT := build/flow
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/dsrc_func.sdc
 SDC_SHIFT := constraints/dsrc_shift.sdc
-SETUP := flow/setup.tcl flow/settings.tcl
+SYNTH_SDC ?= $(SDC)
+GRADE_SETTINGS ?=
+SETUP := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS)
+ifneq ($(GRADE_SETTINGS),)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+endif
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl
 CTS := flow/cts.tcl flow/scene_report.tcl
@@ -24,6 +29,8 @@ ROUTE := flow/route.tcl flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
+.PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
+    check-floorplan-160 check-tm2-160
 .PHONY: revc-rtl revc-synth revc revc-bench bench-revc model-revc test-bench-revc equiv-revc test-equiv-revc scan-shift-revc clock-report-revc check-tm2-revc \
     xcheck-revc test-xcheck-revc
 .PHONY: all synth floorplan place cts groute route gds doc-pictures antenna-strict test-antenna-strict revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
@@ -35,13 +42,13 @@ versions:
 
 # Synthesis
 $(OUT)/synth.stamp: FORCE
-	@scripts/stamp.sh $@ $(RTL) $(SDC) tools/synth.tcl
+	@scripts/stamp.sh $@ $(RTL) $(SYNTH_SDC) tools/synth.tcl
 
 $(OUT)/synth/dsrc.v: $(OUT)/synth.stamp
 	@echo "synth: $(words $(RTL)) sources"
 	rm -rf $(OUT)/synth
 	mkdir -p $(OUT)/synth
-	$(call synthesize,$(OUT)/synth,$(SDC),$(RTL)) > $(OUT)/synth/synth.log 2>&1 || { tail -20 $(OUT)/synth/synth.log; exit 1; }
+	$(call synthesize,$(OUT)/synth,$(SYNTH_SDC),$(RTL)) > $(OUT)/synth/synth.log 2>&1 || { tail -20 $(OUT)/synth/synth.log; exit 1; }
 	@$(call synth_summary,$(OUT)/synth/synth.log)
 	@$(call unit_counts,$(OUT)/synth/cells_by_unit.txt) | grep -v -E "^(sram_|clock_gate|sync_2ff|reset_sync)" \
 	    | tee $(OUT)/synth/units.txt
@@ -214,6 +221,77 @@ $(REVC)/dsrc_revc.gds: $(REVC)/route.odb scripts/stream_gds.py
 
 revc: $(REVC)/dsrc_revc.gds
 
+# Speed grade 160 MHz, revision A at a 6.25 ns core period
+# Revision A's flow and scripts build it in its own folder, with the grade's constraints and with its settings read
+# after revision A's. make g160-STAGE runs a stage of revision A's flow for the grade, for example g160-groute.
+G160 := build/flow160
+G160_VARS := OUT=$(G160) SDC=constraints/dsrc_160_func.sdc SDC_SHIFT=constraints/dsrc_160_shift.sdc \
+    GRADE_SETTINGS=flow/settings_160.tcl
+
+g160-%: FORCE
+	$(MAKE) --no-print-directory $* $(G160_VARS)
+
+# The grade's routed layout, for the targets below; the stamps inside decide what reruns
+ifneq ($(OUT),$(G160))
+$(G160)/route.odb $(G160)/dsrc.gds &: FORCE
+	$(MAKE) --no-print-directory g160-gds
+endif
+
+# Revision A's design file with the core clock at the grade's period, so that sign-off's bench and power runs go
+# at 6.25 ns
+$(G160)/design.json: design.json scripts/design_variant.py
+	mkdir -p $(G160)
+	python3 scripts/design_variant.py --clock clk_core=6.25 --sdc constraints/dsrc_160_func.sdc --out $@
+
+design-160: $(G160)/design.json
+
+# The grade's flow through global placement, for CI
+place-160:
+	$(MAKE) --no-print-directory g160-place
+
+# The grade's placed netlist against the RTL it was built from
+equiv-160:
+	$(MAKE) --no-print-directory g160-equiv
+
+# Sign-off of the grade's constraints on its placed layout
+early-160: $(G160)/design.json
+	$(MAKE) --no-print-directory g160-place
+	signoff run signoff/dsrc_160.toml --early $(G160)/place.def
+
+# The grade's routed layout against revision A's: outline, every pin, and the memories
+compare-160: $(OUT)/route.odb $(G160)/route.odb
+	mkdir -p $(COMPARE)
+	python3 scripts/compare_grade.py $(OUT)/route.def $(G160)/route.def | tee $(COMPARE)/compare_160.log
+
+# Comparison with a pin moved by one database unit, a pin on another layer, a narrower die and a moved memory
+# Each case must fail on its own item and on no other item.
+test-compare-160: $(OUT)/route.odb $(G160)/route.odb
+	mkdir -p $(COMPARE)/cases_160
+	python3 tests/cases/compare_grade/make_cases.py $(G160)/route.def $(COMPARE)/cases_160
+	@for run in pin_moved:pin_shapes pin_layer:pin_shapes die_narrower:outline sram_moved:memories; do \
+	    name=$${run%%:*}; item=$${run#*:}; log=$(COMPARE)/cases_160/$$name.log; \
+	    if python3 scripts/compare_grade.py $(OUT)/route.def $(COMPARE)/cases_160/$$name.def > $$log; then \
+	        echo "compare_grade: FAIL, the $$name case passed"; exit 1; fi; \
+	    grep "^FAIL $$item:" $$log || { echo "compare_grade: FAIL, the $$name case does not fail on $$item"; exit 1; }; \
+	    others=$$(grep -oE "^FAIL [a-z_]+" $$log | { grep -v "^FAIL $$item$$" || true; } | tr '\n' ' '); \
+	    [ -z "$$others" ] || { echo "compare_grade: FAIL, the $$name case also fails on $$others"; exit 1; }; \
+	done
+	@echo "compare-160 rejects the moved pin, the pin on another layer, the narrower die and the moved memory, as it must"
+
+# Own checks of the grade on its routed layout
+scan-shift-160: $(G160)/route.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(G160)/route.odb CHECKS=build/checks/160
+
+clock-report-160: $(G160)/route.odb
+	$(MAKE) --no-print-directory clock-report $(G160_VARS) CLOCK_DB=$(G160)/route.odb CHECKS=build/checks/160
+
+check-floorplan-160: $(G160)/route.odb
+	FLOW_GRADE_SETTINGS=flow/settings_160.tcl FLOW_FLOORPLAN=$(G160)/floorplan.def FLOW_PLACED=$(G160)/place.def \
+	    $(VIEWER) scripts/check_floorplan.tcl
+
+check-tm2-160: $(G160)/dsrc.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(G160)/dsrc.gds
+
 # Patched testbench and model, and the design file that sign-off reads for revision C
 REVC_TB_RUNS := "+test=overload_channels +seed=12"
 REVC_TB_DATA := "tests/cases/revc/*.hex"
@@ -355,14 +433,19 @@ $(FEEDS)/dsrc_revc_feeds.toml: $(REVC)/route.odb scripts/chip_feeds.py
 	mkdir -p $(FEEDS)
 	python3 scripts/chip_feeds.py $(REVC)/route.def $@ "revision C"
 
-feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml
+$(FEEDS)/dsrc_160_feeds.toml: $(G160)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(G160)/route.def $@ "the 160 MHz speed grade"
 
-# Whole sign-off of the three revisions, both modes at every corner, and the project's own checks
+feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml
+
+# Whole sign-off of the three revisions and the speed grade, both modes at every corner, and the project's own checks
 # The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones. The three
 # sign-off runs go side by side, each with its own output folder and log.
-SIGNOFF_CONFIGS := dsrc dsrc_revb dsrc_revc
+SIGNOFF_CONFIGS := dsrc dsrc_revb dsrc_revc dsrc_160
 
-signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/design.json $(REVC_RTL) feeds
+signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/design.json $(REVC_RTL) $(G160)/dsrc.gds \
+        $(G160)/design.json feeds
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	mkdir -p build/signoff; \
@@ -379,12 +462,13 @@ signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/des
 	exit $$status
 
 # Checks that the sign-off command does not make, on the same builds
-# Revisions A and B have one RTL, so the four-state check runs once for them.
+# Revisions A and B and the speed grade have one RTL, so the four-state check runs once for them.
 OWN_CHECKS := scan-shift scan-shift-revb scan-shift-revc xcheck xcheck-revc clock-report clock-report-revb \
     clock-report-revc check-floorplan check-floorplan-revb compare-revb compare-revc check-tm2 check-tm2-revb \
-    check-tm2-revc equiv-revb equiv-revc
+    check-tm2-revc equiv-revb equiv-revc scan-shift-160 clock-report-160 check-floorplan-160 check-tm2-160 compare-160 \
+    equiv-160
 
-own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds
+own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
@@ -680,7 +764,7 @@ HANDOFF_CORNER_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_MODE=$(call handoff_mode_o
     HANDOFF_CORNER=$(call handoff_corner_of,$*) HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode_of,$*).sdc \
     HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_$(call handoff_corner_of,$*)).spef
 
-.PHONY: handoff handoff-views handoff-revb handoff-revc check-views test-check-views
+.PHONY: handoff handoff-views handoff-revb handoff-revc handoff-160 check-views test-check-views
 
 # GDS that sign-off reads
 $(handoff_prefix).gds: $(HANDOFF_GDS)
@@ -765,11 +849,18 @@ handoff-revc: $(REVC)/dsrc_revc.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_revc HANDOFF_DB=$(REVC)/route.odb \
 	    HANDOFF_DEF=$(REVC)/route.def HANDOFF_GDS=$(REVC)/dsrc_revc.gds
 
-# Views of the three revisions
-handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds
+# The grade's views are written from its own constraints.
+handoff-160: $(G160)/dsrc.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_160 HANDOFF_DB=$(G160)/route.odb \
+	    HANDOFF_DEF=$(G160)/route.def HANDOFF_GDS=$(G160)/dsrc.gds SDC=constraints/dsrc_160_func.sdc \
+	    SDC_SHIFT=constraints/dsrc_160_shift.sdc
+
+# Views of the three revisions and the speed grade
+handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-revb
 	$(MAKE) --no-print-directory handoff-revc
+	$(MAKE) --no-print-directory handoff-160
 
 # View check on copies of the views with two pins swapped in the pin order, one pin moved in the abstract and the
 # slow functional Liberty in place of the fast one

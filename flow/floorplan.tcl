@@ -47,14 +47,20 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_need [expr {($cell_area + $macro_area) / $target_utilization}]
-set a $outline_aspect
-set b [expr {-2.0 * ($margin_x + $outline_aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_need}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2.0 * $margin_y}]
-set die_width [expr {round($outline_aspect * $die_height / 0.01) * 0.01}]
+# A speed grade names its die in die_size, so that it keeps the outline of the revision it replaces.
+if {[info exists die_size]} {
+    lassign $die_size die_width die_height
+    set rows [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
+} else {
+    set core_need [expr {($cell_area + $macro_area) / $target_utilization}]
+    set a $outline_aspect
+    set b [expr {-2.0 * ($margin_x + $outline_aspect * $margin_y)}]
+    set c [expr {4.0 * $margin_x * $margin_y - $core_need}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set rows [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
+    set die_height [expr {$rows * $row_height + 2.0 * $margin_y}]
+    set die_width [expr {round($outline_aspect * $die_height / 0.01) * 0.01}]
+}
 set sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width))}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $margin_x $margin_y \
     [expr {$margin_x + $sites * $site_width}] [expr {$die_height - $margin_y}]] -site CoreSite

@@ -53,7 +53,9 @@ set resampler_row_upper [list u_coef_odd $wide_gap u_samp_odd]
 # The channel between two facing rows holds the capture flops and the unit's datapath, and is sized for
 # the unit's synthesized area at the channel density.
 set fir_width [expr {[place_row $fir_row $core_left $core_bottom MX] - $core_left}]
+# A speed grade names its channels in memory_channels, so that its memories and pins stay where revision A has them.
 set fir_channel [expr {max($least_channel, [unit_share {u_input u_fir}] / ($channel_density * $fir_width))}]
+if {[info exists memory_channels]} { set fir_channel [lindex $memory_channels 0] }
 set fir_upper_y [row_up [expr {$core_bottom + $memory_height + $fir_channel}]]
 place_row $fir_row_upper $core_left $fir_upper_y R0
 set fir_top [expr {$fir_upper_y + $memory_height}]
@@ -62,6 +64,7 @@ set fir_top [expr {$fir_upper_y + $memory_height}]
 set resampler_y [row_up [expr {$fir_top + $group_gap}]]
 set resampler_width [expr {[place_row $resampler_row $core_left $resampler_y MX] - $core_left}]
 set resampler_channel [expr {max($least_channel, [unit_share u_resampler] / ($channel_density * $resampler_width))}]
+if {[info exists memory_channels]} { set resampler_channel [lindex $memory_channels 1] }
 set resampler_upper_y [row_up [expr {$resampler_y + $memory_height + $resampler_channel}]]
 place_row $resampler_row_upper $core_left $resampler_upper_y R0
 set resampler_top [expr {$resampler_upper_y + $memory_height}]

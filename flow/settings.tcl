@@ -41,3 +41,7 @@ set hold_margin 0.1
 set route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Speed grade
+# A speed grade's flow reads these settings and then its own, named by FLOW_GRADE_SETTINGS.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} { source $::env(FLOW_GRADE_SETTINGS) }

@@ -7,7 +7,10 @@ import json
 parser = argparse.ArgumentParser(description="Write a copy of design.json whose RTL, testbench and model are "
                                  "the patched copies in a build folder.")
 parser.add_argument("--design", default="design.json")
-parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/, tb/ and model/")
+parser.add_argument("--copy", help="folder that holds the patched rtl/, tb/ and model/")
+parser.add_argument("--clock", nargs="*", default=[], metavar="PORT=NS",
+                    help="new period and synthesis target of a clock, for a speed grade")
+parser.add_argument("--sdc", nargs="*", default=[], help="constraints of the variant's flow")
 parser.add_argument("--data", nargs="*", default=[], help="more data files of the testbench")
 parser.add_argument("--runs", nargs="*", default=[], help="more testbench runs, as plusargs")
 parser.add_argument("--out", required=True)
@@ -18,6 +21,8 @@ with open(args.design) as handle:
 
 
 def moved(path):
+    if not args.copy:
+        return path
     for folder in ("rtl/", "tb/", "model/"):
         if path.startswith(folder):
             return f"{args.copy}/{path}"
@@ -31,6 +36,14 @@ bench["inc"] = [moved(path.rstrip("/") + "/").rstrip("/") for path in bench["inc
 bench["data"] = bench["data"] + args.data
 bench["plusargs"] = bench["plusargs"] + args.runs
 design["model"] = moved(design["model"])
+for item in args.clock:
+    port, period = item.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1:
+        raise SystemExit(f"design_variant: no clock on port {port}")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -1,4 +1,5 @@
-# Gloxinia-DSRC, settings that both revisions share
+# Gloxinia-DSRC, settings that the revisions and the speed grade share
+# Modes are set in each configuration, since the speed grade has constraints of its own.
 
 # Views
 # The layout is built on the kit's own LEF views, so sign-off reads the same ones.
@@ -6,16 +7,6 @@
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dsrc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsrc_shift.sdc"]
 
 # Scan ports in the functional mode
 # The specification budgets them in shift alone. In func they are held to half the period of their chain's

@@ -3,6 +3,16 @@
 include = ["signoff/dsrc.limits.toml", "signoff/dsrc_common.toml", "signoff/dsrc_revb_feeds.toml"]
 design = "design.json"
 
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsrc_shift.sdc"]
+
 [files]
 synth = "build/flow/synth/dsrc.v"
 def = "build/flow/revb/route.def"

@@ -5,6 +5,16 @@ include = ["signoff/dsrc.limits.toml", "signoff/dsrc_common.toml", "signoff/dsrc
 # The patched RTL, testbench and model, copied by make revc into the build folder
 design = "build/flow/revc/design.json"
 
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsrc_shift.sdc"]
+
 [files]
 synth = "build/flow/revc/synth/dsrc.v"
 def = "build/flow/revc/route.def"
