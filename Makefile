@@ -33,7 +33,7 @@ VIEWER := openroad -no_init -exit
     check-floorplan-160 check-tm2-160
 .PHONY: revc-rtl revc-synth revc revc-bench bench-revc model-revc test-bench-revc equiv-revc test-equiv-revc scan-shift-revc clock-report-revc check-tm2-revc \
     xcheck-revc test-xcheck-revc
-.PHONY: all synth floorplan place cts groute route gds doc-pictures antenna-strict test-antenna-strict revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
+.PHONY: all synth floorplan place cts groute route gds path-classes doc-pictures antenna-strict test-antenna-strict revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
 
 all: place picture
 
@@ -256,7 +256,7 @@ equiv-160:
 # Sign-off of the grade's constraints on its placed layout
 early-160: $(G160)/design.json
 	$(MAKE) --no-print-directory g160-place
-	signoff run signoff/dsrc_160.toml --early $(G160)/place.def
+	signoff run signoff/dsrc_160.toml --early $(G160)/place.def -j 4
 
 # The grade's routed layout against revision A's: outline, every pin, and the memories
 compare-160: $(OUT)/route.odb $(G160)/route.odb
@@ -504,7 +504,31 @@ doc/dsrc_revisions.png: doc/dsrc_route.png doc/dsrc_revb_route.png
 	convert -background white -gravity south doc/dsrc_route.png -size 40x10 xc:white doc/dsrc_revb_route.png \
 	    +append -strip +dither -colors 64 PNG8:$@
 
-doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png
+# Revision A beside the speed grade, at one scale
+ifneq ($(OUT),$(G160))
+$(G160)/route.png: $(G160)/route.odb flow/picture.tcl
+	FLOW_DEF=$(G160)/route.def FLOW_IMAGE=$@ $(VIEWER) flow/picture.tcl > $(G160)/route_picture.log 2>&1
+endif
+
+doc/dsrc_160_route.png: $(G160)/route.png
+	convert $< -strip -resize 700x -colors 64 $@
+
+doc/dsrc_160_grade.png: doc/dsrc_route.png doc/dsrc_160_route.png
+	convert -background white -gravity south doc/dsrc_route.png -size 40x10 xc:white doc/dsrc_160_route.png \
+	    +append -strip +dither -colors 64 PNG8:$@
+
+doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.png
+
+# Setup slack by path class and by unit at placement, behind the tree and on global routes
+path-classes: $(OUT)/groute.odb scripts/path_classes.tcl
+	@for run in place:0:0 cts:1:0 groute:1:1; do \
+	    stage=$${run%%:*}; flags=$${run#*:}; \
+	    echo "path-classes: $(OUT)/$$stage.odb"; \
+	    CLASS_TREE=$${flags%%:*} CLASS_ROUTE=$${flags#*:} CLASS_REPORT=$(OUT)/$$stage.classes.rpt \
+	        FLOW_INPUT_DB=$(OUT)/$$stage.odb FLOW_SDC=$(SDC) $(call layout,scripts/path_classes.tcl) \
+	        > $(OUT)/$$stage.classes.log 2>&1 || { tail -20 $(OUT)/$$stage.classes.log; exit 1; }; \
+	    cat $(OUT)/$$stage.classes.rpt; \
+	done
 
 # Equivalence of the placed netlist with the RTL
 $(OUT)/equiv.stamp: $(OUT)/place.odb FORCE
@@ -521,7 +545,7 @@ equiv: $(OUT)/equiv/passed
 
 # Sign-off of the constraints on the placed layout
 early: $(OUT)/place.odb
-	signoff run signoff/dsrc.toml --early $(OUT)/place.def
+	signoff run signoff/dsrc.toml --early $(OUT)/place.def -j 4
 
 # Floorplan and scan targets
 check-floorplan: $(OUT)/place.odb
@@ -576,7 +600,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck clock-report test-clock-report own-checks scan-shift-revb \
+.PHONY: scan-shift test-scan-shift test-scan-inverter xcheck test-xcheck clock-report test-clock-report own-checks scan-shift-revb \
     clock-report-revb check-floorplan-revb check-tm2-revb
 
 # Placed netlist and the chain lengths of the layout
@@ -604,6 +628,16 @@ test-scan-shift: $(CHECKS)/scan/chains.f
 	    ! scripts/sim_verdict.sh scan_shift $(CHECKS)/cases/scan_gates_off/shift.log $$?
 	grep -E "^scan_shift: (chain [0-9]+:|FAIL)" $(CHECKS)/cases/scan_gates_off/shift.log
 	@echo "scan-shift rejects the netlist whose clock gates ignore scan_en, as it must"
+
+# Scan chain trace on a layout with one inverter in chain 0
+test-scan-inverter: $(SCAN_DB)
+	mkdir -p $(CHECKS)/cases/scan_inverter
+	FLOW_INPUT_DB=$(SCAN_DB) CASE_OUT=$(CHECKS)/cases/scan_inverter/layout.odb \
+	    $(call layout,tests/cases/scan_inverter/insert_inverter.tcl) > $(CHECKS)/cases/scan_inverter/case.log 2>&1
+	! FLOW_INPUT_DB=$(CHECKS)/cases/scan_inverter/layout.odb CHECK_OUT=$(CHECKS)/cases/scan_inverter \
+	    $(call layout,scripts/scan_netlist.tcl) > $(CHECKS)/cases/scan_inverter/netlist.log 2>&1
+	grep -E "odd number of inverters" $(CHECKS)/cases/scan_inverter/netlist.log
+	@echo "scan-shift's chain trace rejects the chain with one inverter, as it must"
 
 # Four-state simulation of the RTL through both resets
 xcheck:

@@ -9,24 +9,34 @@ set out $::env(CHECK_OUT)
 write_verilog $out/dsrc_placed.v
 puts "scan_netlist: wrote $out/dsrc_placed.v"
 
-# Follow a net through buffers and hold delay cells to the next scan flop, or else to a scan output
+# Follow a net through buffers, hold delay cells and inverters to the next scan flop, or else to a scan output
+# Timing repair can split a scan net with a pair of inverters, so inverters are followed too, and a stage reached
+# through an odd number of them is an error.
 proc next_stage {net} {
     global scan_family
-    set queue [list $net]
+    set queue [list [list $net 0]]
     set port ""
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { set port [$bterm getName] }
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                if {$inverted} { error "[$bterm getName] is reached through an odd number of inverters" }
+                set port [$bterm getName]
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
-            if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
+            if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} {
+                if {$inverted} { error "[$inst getName] is reached through an odd number of inverters" }
+                return [list flop $inst]
+            }
             if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
-                lappend queue [[$inst findITerm X] getNet]
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* $cell]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }
