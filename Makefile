@@ -400,13 +400,14 @@ test-equiv-revb: $(OUT)/equiv_revb/passed
 	grep -E "NOT-EQUIVALENT" $(CHECKS)/cases/equiv_revb/equiv.log | tail -1
 	@echo "equiv-revb rejects the netlist with a changed gate, as it must"
 
-# The kit's antenna deck made stricter, on the three GDS files
+# The kit's antenna deck made stricter, on the four GDS files
 # It runs outside sign-off and the own checks, because it takes about ten minutes a revision.
-antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds
+antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds
 	@status=0; \
 	scripts/antenna_strict.sh $(OUT)/dsrc.gds dsrc build/antenna/dsrc || status=1; \
 	scripts/antenna_strict.sh $(REVB)/dsrc_revb.gds dsrc build/antenna/dsrc_revb || status=1; \
 	scripts/antenna_strict.sh $(REVC)/dsrc_revc.gds dsrc build/antenna/dsrc_revc || status=1; \
+	scripts/antenna_strict.sh $(G160)/dsrc.gds dsrc build/antenna/dsrc_160 || status=1; \
 	exit $$status
 
 # Stricter antenna check on a gate with a long Metal1 wire and no diode
@@ -677,11 +678,13 @@ clock-report:
 	if [ $$failed -eq 0 ]; then echo "clock_report: PASS in both modes at both corners"; \
 	else echo "clock_report: FAIL, $$failed of 4 mode and corner runs failed"; exit 1; fi
 
-# Clock report on the latest tree with one west link register clocked late
-test-clock-report:
-	@[ "$(CLOCK_DB)" != "$(OUT)/place.odb" ] || { echo "clock_report: FAIL, the case needs a layout with a clock tree"; exit 1; }
+# Clock report on the tree stage's layout with one west link register clocked late
+# The case adds unrouted buffers, which extraction refuses on a routed layout, so it runs before routing.
+CLOCK_CASE_DB ?= $(OUT)/cts.odb
+
+test-clock-report: $(CLOCK_CASE_DB)
 	mkdir -p $(CHECKS)/cases/clock_port_skew
-	FLOW_INPUT_DB=$(CLOCK_DB) FLOW_SDC=$(SDC) CASE_OUT=$(CHECKS)/cases/clock_port_skew/layout.odb \
+	FLOW_INPUT_DB=$(CLOCK_CASE_DB) FLOW_SDC=$(SDC) CASE_OUT=$(CHECKS)/cases/clock_port_skew/layout.odb \
 	    $(call layout,tests/cases/clock_port_skew/delay_port_register.tcl) > $(CHECKS)/cases/clock_port_skew/case.log 2>&1
 	! CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(SDC) CLOCK_DB=$(CHECKS)/cases/clock_port_skew/layout.odb \
 	    CLOCK_REPORT=$(CHECKS)/cases/clock_port_skew/func_slow.rpt $(call layout,scripts/clock_report.tcl) \

@@ -75,6 +75,7 @@ fi
 # Revisions A, B and C after placement, on layout and synthesis scripts of 8 threads
 layout=(
     "revision A routed and streamed|$run gds"
+    "clock report with a late west link register|$run test-clock-report"
     "revision B from revision A's layout|$run revb"
     "revision B against revision A|$run compare-revb"
     "comparison with a moved memory and a shifted pin|$run test-compare-revb"
@@ -105,6 +106,7 @@ grade=(
     "floorplan check on a high side pin|$run test-check-floorplan"
     "scan shift through every chain|$run scan-shift"
     "scan shift with the clock gates off scan_en|$run test-scan-shift"
+    "scan chain trace with an inverter in a chain|$run test-scan-inverter"
 )
 
 # Model, and the four-state checks that read its vectors

@@ -38,6 +38,7 @@ proc walk_clock {port registers} {
     set tree_cells {}
     set tree_pins {}
     set sinks {}
+    set levels {}
     set direct 0
     set other {}
     set queue [list [list [get_nets -of_objects $port] 0]]
@@ -49,6 +50,7 @@ proc walk_clock {port registers} {
             set name [get_full_name $pin]
             if {[dict exists $registers $name]} {
                 dict set sinks $name $pin
+                dict set levels $name $depth
                 if {$depth == 0} { incr direct }
                 continue
             }
@@ -69,7 +71,7 @@ proc walk_clock {port registers} {
             }
         }
     }
-    return [dict create cells $tree_cells pins $tree_pins sinks $sinks direct $direct other $other]
+    return [dict create cells $tree_cells pins $tree_pins sinks $sinks levels $levels direct $direct other $other]
 }
 
 # Register and memory clock pins, by clock
@@ -297,6 +299,16 @@ if {[llength $slew_rows]} {
     foreach row $slew_rows {
         puts $file [format "%-9s %10d %10.3f %10.3f %6d" {*}$row]
     }
+}
+puts $file ""
+puts $file [format "%-9s %10s %8s %8s %8s" Clock "Tree cells" "Levels" "" ""]
+puts $file [format "%-9s %10s %8s %8s %8s" "" "" Min Mean Max]
+foreach name $clock_names {
+    set depths [dict values [dict get $network($name) levels]]
+    if {![llength $depths]} continue
+    puts $file [format "%-9s %10d %8d %8.2f %8d" $name [dict size [dict get $network($name) cells]] \
+        [tcl::mathfunc::min {*}$depths] [expr {double([tcl::mathop::+ {*}$depths]) / [llength $depths]}] \
+        [tcl::mathfunc::max {*}$depths]]
 }
 puts $file ""
 puts $file [format "Core utilization %.1f%% (cells %.0f um2, memories %.0f um2, core %.0f um2)" \
