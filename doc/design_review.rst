@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``).
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -213,3 +213,27 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - Start places settle over new cells too, so a first stage lands between its loader flag and its second stage. ``ev_channel`` is taken from ``burst_chan`` in the same cycle as ``ev_overload``, and ``burst_chan`` changes only at a load, after the burst's last bit.
      - ``make revc``, the patched ``overload`` and ``overload_channels`` runs
      - Every new cell got a start place (run revc-3). The first change of ``OVERLOAD`` in the overload case is exactly 0x04, the model's channel of the first clamp, which is at bit 31 of a burst, and a copy that takes the channel one burst late or one channel on fails it (``make test-bench-revc``).
+   * - 34
+     - The plan leaves the shaper loop 4.79 ns for logic and wire at 6.25 ns (4.85 to 4.99 ns recomputed with the kit's scan flops), against its own estimate of 4.5 to 5.3 ns for the tree, and answers the gap with a cell count. The kit has xor2 only in size 1 and no full adder, so sizing alone cannot win the 0.3 to 0.5 ns.
+     - high
+     - The loop's slack at every stage decides whether the RTL changes, and the plan states the fallback that keeps it one cycle: both candidate sums computed in parallel and selected by the decision before the flops.
+     - ``make g160-path-classes`` (run 160-1), signoff-160-2
+     - The loop has +0.005 ns at placement with ideal clocks, +0.20 ns behind the tree and +0.36 ns on global routes (run 160-1). Sign-off's worst setup path is an SRAM read at +0.309 ns, so the loop has at least that. No RTL change was needed.
+   * - 35
+     - The lead decision counts the reads and the setup into the memories, but not their input hold: 0.89 to 1.05 ns at slow and 0.35 to 0.41 ns at fast against 0.12 ns of clock to output at fast, so a register that drives a memory pin directly misses hold by up to 0.14 ns at fast, on up to 986 pins.
+     - low
+     - The plan gives the memories' hold times and says that hold repair adds a delay cell to most memory inputs at both periods. The lead stays at 0.4 ns.
+     - The flow's hold repair (run 160-1), signoff-160-2
+     - The grade's flow added 1,038 hold buffers (revision A's 939). Hold at fast is +0.059 ns, on ``u_resampler.u_coef_odd.u_sram/A_DIN[0]`` (revision A +0.031 ns on the same memory).
+   * - 36
+     - The SRAM read row leaves out the 5% derate on the clock branches below the point where the memory's and the capture flop's clocks part, 0.035 to 0.1 ns, so the 256x48 margin of 0.41 ns is 0.31 to 0.37 ns.
+     - low
+     - The plan names the missing derate under the table. Sign-off's timing applies it to every path.
+     - signoff-160-2
+     - The worst setup path is the read of ``u_resampler.u_samp_even.u_sram/A_DOUT[30]`` at +0.309 ns, with OCV on both clock branches. Worst clock slew 70.0 ps.
+   * - 37
+     - The claim that the static drop stays far under its limit at the higher power gives no figure.
+     - low
+     - The plan gives revision A's drop (0.089% at 24.2 mW) and scales it.
+     - signoff-160-2
+     - 0.056% on ``VDD`` and 0.059% on ``VSS`` at 26.46 mW, fed at the chip's TopMetal2 crossings.

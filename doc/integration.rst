@@ -140,6 +140,42 @@ For the chip, revision C changes nothing at the boundary. The pins, the outline,
 .. image:: dsrc_revc_eco.png
    :alt: Revision C's added cells (red, new flops yellow) and removed cells (blue) over its layout
 
+Speed grade 160 MHz
+-------------------
+
+The speed grade ``dsrc_160`` is revision A closed at a 6.25 ns core period, for the chip's faster part. It has revision A's function, registers, outline, pins, pin order, memories and supply pins, so it takes revision A's place in the chip with no change to the floorplan, the chip's TopMetal2 grid or the routing to the block. ``make compare-160`` finds the outline, all 116 pins and the 14 memories equal to revision A's routed DEF, and its pin order view equals revision A's apart from its title line. Inside, the cells and wires are its own, so its views replace revision A's as a set.
+
+.. list-table:: What differs for the chip
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision A
+     - Speed grade
+   * - ``clk_core``
+     - 7.272 ns (137.5 MHz)
+     - 6.25 ns (160 MHz)
+   * - ``clk_ring``, scan shift
+     - 40 ns
+     - 40 ns
+   * - Port budgets outside the block
+     - 2.9 ns west, 3.3 ns east, 20 ns ring
+     - the same, so 1.02 ns less is left inside
+   * - Constraints of the views
+     - ``dsrc.func.sdc``, ``dsrc.shift.sdc``
+     - ``dsrc_160.func.sdc`` at 6.25 ns, with the crossing and reset bounds at 6.25 ns; ``dsrc_160.shift.sdc``
+   * - Timing views
+     - ``dsrc.*.lib``
+     - ``dsrc_160.*.lib``; the cell is still named ``dsrc``
+   * - Power on the workload, typical corner
+     - 24.18 mW, of it 4.47 mW in the clock trees
+     - 26.46 mW, of it 5.14 mW in the clock trees
+   * - Static drop at the chip's TopMetal2 crossings
+     - 0.089%
+     - 0.059%
+
+Time the chip at 6.25 ns with the grade's Liberty views, whose setup arcs, clock to output and port timing belong to its own layout. Revision A's views give the wrong figures for the grade even at 7.272 ns. The grade's link ports keep their registers at the pins, and its port registers sit within 0.052 ns of the mean clock arrival at the slow corner. The feed points of the drop analysis are revision A's 470 ``VDD`` and 441 ``VSS`` crossings. ``make handoff`` builds the grade's views into ``build/handoff/dsrc_160`` with the other three sets, and ``make handoff-160`` builds them alone.
+
 Supply and the chip's TopMetal2 grid
 ------------------------------------
 
@@ -457,38 +493,47 @@ Sign-off computes the power at the typical corner (1.2 V, 25 C) in mode ``func``
    * - Part
      - Revision A, signoff-3 (mW)
      - Revision B, signoff-revb-2 (mW)
+     - Speed grade, signoff-160-2, at 6.25 ns (mW)
    * - Total
      - 24.18
      - 24.18
+     - 26.46
    * - Internal
      - 19.42
      - 19.42
+     - 21.36
    * - Switching
      - 4.75
      - 4.75
+     - 5.09
    * - Leakage
+     - 0.012
      - 0.012
      - 0.012
    * - Registers
      - 10.28
      - 10.28
+     - 11.43
    * - SRAMs
      - 6.73
      - 6.73
+     - 7.11
    * - Clock trees
      - 4.47
      - 4.47
+     - 5.14
    * - Other logic
      - 2.70
      - 2.70
+     - 2.78
 
-The parts of each set add up to the total. The activity comes from a simulation without cell delays, so glitch power is left out. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. Power at the slow and fast corners has not been computed.
+The parts of each set add up to the total. The activity comes from a simulation without cell delays, so glitch power is left out. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. The speed grade's workload runs at 6.25 ns. It took 1.614 ms against revision A's 1.690 ms, only 4.5% shorter, because part of it runs on the 40 ns ring clock, and its energy was 4.5% higher (42.7 uJ), so its power is 9% above revision A's and not the 16% of the clock ratio. A chip that runs the block at full rate for longer should scale revision A's core power by the clock ratio instead. Power at the slow and fast corners has not been computed.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions into ``build/handoff/dsrc``, ``build/handoff/dsrc_revb`` and ``build/handoff/dsrc_revc``. ``make handoff-views``, ``make handoff-revb`` and ``make handoff-revc`` build one revision each. Each view is made from the revision's final routed layout, the one that sign-off checked, and ``NAME`` below is ``dsrc``, ``dsrc_revb`` or ``dsrc_revc``. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
+``make handoff`` builds the views of the three revisions and the speed grade into ``build/handoff/dsrc``, ``build/handoff/dsrc_revb``, ``build/handoff/dsrc_revc`` and ``build/handoff/dsrc_160``. ``make handoff-views``, ``make handoff-revb``, ``make handoff-revc`` and ``make handoff-160`` build one set each. Each view is made from the revision's final routed layout, the one that sign-off checked, and ``NAME`` below is ``dsrc``, ``dsrc_revb``, ``dsrc_revc`` or ``dsrc_160``. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -530,34 +575,39 @@ Note these points when you use them:
 * In the SDC files each port delay names, as its reference pin, the clock pin of the register nearest the mean clock arrival at the slow corner. They need nothing beyond standard SDC.
 * No scan description is handed off (section Scan).
 
-The three sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps.
+The four sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in the revisions and 2.03 ps in the speed grade.
 
 
 What was run
 ------------
 
-The three revisions went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all three passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``).
+The three revisions went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all three passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``).
 
-.. list-table:: Sign-off of the three revisions
+.. list-table:: Sign-off of the three revisions and the speed grade
    :header-rows: 1
 
    * - Figure
      - Revision A (signoff-3)
      - Revision B (signoff-revb-2)
      - Revision C (signoff-revc-2)
+     - Speed grade (signoff-160-2)
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
    * - Worst setup or recovery slack, slow corner
      - +0.779 ns (recovery, setup alone +0.982 ns)
      - +0.779 ns
      - +0.762 ns (recovery, setup alone +0.981 ns)
+     - +0.309 ns at 6.25 ns (setup, recovery +0.920 ns)
    * - Hold slack, fast corner
      - +0.031 ns
      - +0.031 ns
      - +0.032 ns
+     - +0.059 ns
    * - DRC, LVS, antennas
+     - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
@@ -565,18 +615,21 @@ The three revisions went through the whole sign-off on their GDS with the same l
      - 0.089% on ``VDD``
      - 0.089% on ``VDD``
      - 0.089% on ``VDD``
+     - 0.059% on ``VSS``
    * - Power on the workload
      - 24.18 mW
      - 24.18 mW
      - 24.29 mW
+     - 26.46 mW at 6.25 ns
    * - Standard cells moved against the revision before
      -
      - 0
      - 0, with 168 added and 86 removed
+     - its own placement, in revision A's outline and pins
 
-The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb`` and ``-revc`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, and ``make xcheck-revc`` on the patched RTL.
+The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, and for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL).
 
-The following were not run on any revision:
+The following were not run on any revision or on the speed grade:
 
 * metal fill and the kit's density rules
 * a drop analysis fed from bump or pad positions, and the drop of the chip's TopMetal2 grid

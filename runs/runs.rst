@@ -197,3 +197,39 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - routed DEFs of A and B as in release 1.0, of C as in revc-3, byte for byte
+   * - 160-0 (``grade_160.rst``)
+     - a3700c0, without ``flow/settings_160.tcl``
+     - global routing, speed grade at 6.25 ns, outline computed from its own area
+     - +0.013
+     - 0
+     - +0.099 fast
+     - 50 tracks
+     - -
+     - die 2328.48 x 1455.30 um, not revision A's, so not routed
+   * - 160-1 (``grade_160.rst``)
+     - a3700c0
+     - routed, speed grade at 6.25 ns in revision A's outline
+     - -0.083 placed (3 endpoints), +0.263 global routes, +0.244 routed
+     - 0 routed
+     - +0.061 fast
+     - -
+     - 0
+     - 34,314 cells synthesized, 44.9% routed
+   * - signoff-160-1, signoff-160-2 (``grade_160.rst``)
+     - a3700c0 layout
+     - whole sign-off of the speed grade; -1 failed only ``record``, -2 with ``--record`` PASS
+     - +0.309 setup, +0.920 recovery
+     - 0
+     - +0.059 fast
+     - -
+     - 0
+     - 26.46 mW, drop 0.059%
+   * - antenna-3
+     - a3700c0 layout
+     - stricter antenna deck on the speed grade's GDS (14 min)
+     - -
+     - -
+     - -
+     - -
+     - 0 markers
+     - -

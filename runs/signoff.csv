@@ -15,6 +15,22 @@ dsrc,setup_slack_ns,0.779261
 dsrc,synth_cells,33342
 dsrc,timed_endpoints,36738
 dsrc,wire_length_um,2.66241e+06
+dsrc_160,bench_out_bits_per_kcycle,969
+dsrc_160,bench_workload_end_ns,1.61322e+06
+dsrc_160,bench_workload_start_ns,1.21722e+06
+dsrc_160,cell_area_um2,818215
+dsrc_160,core_area_um2,3.27171e+06
+dsrc_160,die_area_um2,3.35352e+06
+dsrc_160,excepted_endpoints,710
+dsrc_160,exceptions,13
+dsrc_160,hold_slack_ns,0.058655
+dsrc_160,max_delays_ns,6.25
+dsrc_160,period_ns,6.25
+dsrc_160,power_mw,26.4556
+dsrc_160,setup_slack_ns,0.309111
+dsrc_160,synth_cells,34300
+dsrc_160,timed_endpoints,36738
+dsrc_160,wire_length_um,2.74835e+06
 dsrc_revb,bench_out_bits_per_kcycle,969
 dsrc_revb,bench_workload_end_ns,1.68922e+06
 dsrc_revb,bench_workload_start_ns,1.22846e+06

@@ -1,0 +1,213 @@
+Speed grade 160 MHz, trial and sign-off
+=======================================
+
+Runs 160-0 and 160-1 (revision A's flow at a 6.25 ns core period, ``make g160-gds``), the path class reports
+of run 160-1 (``make g160-path-classes``), and the whole sign-off runs signoff-160-1 and signoff-160-2. Run
+160-1 is the layout that was signed off, built at commit a3700c0. Its routed DEF has the MD5 sum
+b8b2e49d52aea0d139fc2296b3a26d20, and ``make g160-gds`` gives the same file on every run.
+
+Trial
+-----
+
+Run 160-0 changed nothing but the constraints: the grade's SDC files at 6.25 ns, read by revision A's
+synthesis and layout scripts. Synthesis met 6.25 ns by its own estimate with 0.04 ns to spare, for 34,314
+cells against revision A's 33,356. The larger netlist made the floorplan compute a larger die::
+
+   Die 2328.48 x 1455.30 um, core 2308.32 x 1432.62 um, utilization 41.9%
+
+That die is not revision A's (2316.38 x 1447.74 um), so the grade could not drop into revision A's place,
+and the west pins, which follow the memory channels, would move with it. The run reached global routing
+with setup +0.013 ns after repair, and it was not routed.
+
+Run 160-1 adds ``flow/settings_160.tcl``, which gives the floorplan revision A's die and the two memory
+channel widths that revision A's floorplan computes (153.38 and 361.28 um). The outline, memories, rows,
+grid and pins are then revision A's::
+
+   Die 2316.38 x 1447.74 um, core 2295.84 x 1425.06 um, utilization 42.4%
+   FIR group: width 1434.82 um, channel 153.38 um, top 402.28 um
+   Resampler group: width 1411.46 um, channel 361.28 um, top 1063.78 um
+
+Synthesis at 6.25 ns gives the shaper 637 more cells (8,589) and the burst engine 209 more (643), which is
+the faster tree of the loop. The other units are within 20 cells of revision A's.
+
+Path classes
+------------
+
+``make g160-path-classes`` times every endpoint of ``func`` at the slow corner, with the scan flops, clock
+gates, OCV and uncertainty in, on the databases of three stages: placement (ideal clocks, wires from the
+placement, no timing repair yet), behind the tree (after the tree's setup and hold repair) and on global
+routes (after the repair on them). It routes globally again for the last one, so its figures can differ a
+little from the flow's own report of that stage. Worst setup slack in ns, with the failing endpoints in
+brackets where there are any:
+
+.. list-table:: Worst setup slack by path class (run 160-1, and revision A's global routes)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Class
+     - Placement
+     - Tree
+     - Global routes
+     - Revision A, global routes
+   * - Shaper loop
+     - +0.005
+     - +0.202
+     - +0.356
+     - +0.943
+   * - Resampler token stages
+     - +0.421
+     - +0.300
+     - +0.362
+     - +0.604
+   * - CIC history
+     - -0.083 (3)
+     - +0.185
+     - +0.356
+     - +0.902
+   * - Memory read (clock to output)
+     - +0.070
+     - +0.135
+     - +0.263
+     - +1.057
+   * - Paths into the memories
+     - +3.084
+     - +2.731
+     - +3.092
+     - +3.479
+   * - Link ports
+     - +0.547
+     - +0.311
+     - +0.471
+     - +1.087
+   * - Scan chain ends
+     - +0.772
+     - +0.541
+     - +1.191
+     - +1.794
+   * - Ring and core crossings (bounded)
+     - +3.973
+     - +4.095
+     - +3.832
+     - +5.146
+   * - Reset release (recovery)
+     - +1.848
+     - +0.591
+     - +0.484
+     - +0.418
+   * - Whole block
+     - -0.083 (3)
+     - +0.135
+     - +0.263
+     - +0.418
+
+Before any repair, three endpoints fail, all in the CIC's ``history3`` (-0.083 ns from ``capture_chan``
+through the history multiplexer), and the shaper loop has only 5 ps. The tree stage's setup repair closes
+both. On global routes nothing fails, and the wall is the memory reads: 226 of the 416 read endpoints lie
+within 0.1 ns of the worst (``u_resampler.u_samp_even.u_sram/A_DOUT[31]`` at +0.263 ns). That is the
+plan's SRAM read row, 0.41 ns with the 0.4 ns lead, less the wire and the derate on the clock branches.
+Memory clocks are 0.366 ns early on average at the slow corner (``make clock-report-160``, limit 0.4 ns).
+
+No class needed an RTL change, a different memory lead or a macro move, so no second attempt was made.
+
+Routing and sign-off
+--------------------
+
+Detailed routing ended with no violation and no antenna violation. The flow's extracted timing::
+
+   scene         setup_ns    tns_ns   hold_ns hold_tns_ns
+   func_slow        0.244     0.000     0.168     0.000
+   func_fast        1.780     0.000     0.061     0.000
+   shift_slow       4.225     0.000     0.168     0.000
+   shift_fast       5.384     0.000     0.061     0.000
+
+Run signoff-160-1 passed every check but ``record``, because ``runs/signoff.csv`` had no row for
+``dsrc_160`` yet. Run signoff-160-2, with ``--record``, gave SIGNOFF PASS. Its excerpt is in
+``doc/signoff_excerpts/signoff-160-2.txt``::
+
+   pass setup/func/slow_1p08V_125C: 0.30911 ns (at least 0), u_resampler.u_samp_even.u_sram/A_DOUT[30] to u_resampler.samp_even_word[30]$_DFF_P_/D
+   pass recovery/func/slow_1p08V_125C: 0.92004 ns (at least 0), u_reset_sync_core.stage2$_DFF_PN0_/Q to u_fir.position[2]$_DFFE_PP0P_/RESET_B
+   pass hold/func/fast_1p32V_m40C: 0.058655 ns (at least 0), u_resampler.load_data[0]$_DFF_P_/Q to u_resampler.u_coef_odd.u_sram/A_DIN[0]
+   pass frozen ports, pins, pin_order, outline: 0 changes against revision A's routed DEF
+
+The hold margin of the grade is 0.059 ns at the fast corner, on the write data of a coefficient memory, the
+same kind of path that limits revision A (0.031 ns).
+
+Before and after
+----------------
+
+Revision A's figures are those of its sign-off at release 1.1 (run release-3, the same layout as signoff-3).
+Power is that of the workload run at each grade's own period, at the typical corner.
+
+.. list-table:: Revision A and the 160 MHz grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision A, 7.272 ns
+     - Grade, 6.25 ns
+   * - Setup slack, slow, ``func``
+     - +0.982 ns (resampler ``token4_scaled``)
+     - +0.309 ns (SRAM read)
+   * - Recovery slack, slow
+     - +0.779 ns
+     - +0.920 ns
+   * - Hold slack, fast
+     - +0.031 ns (SRAM ``A_DIN``)
+     - +0.059 ns (SRAM ``A_DIN``)
+   * - Failing endpoints at placement, before repair
+     - 0
+     - 3
+   * - Failing endpoints on global routes, after repair
+     - 0
+     - 0
+   * - Synthesized cells
+     - 33,356 (33,342 counted by sign-off)
+     - 34,314 (34,300 counted by sign-off)
+   * - Logic cells without buffers and ties
+     - 32,400
+     - 33,451
+   * - Placed standard cells, without fill
+     - 42,581
+     - 42,728
+   * - Hold buffers added by the flow
+     - 939
+     - 1,038
+   * - Cells resized against the synthesized netlist
+     - not recorded
+     - 23,995
+   * - Cell area, utilization of the core
+     - 814,691 um2, 44.8%
+     - 818,215 um2, 44.9%
+   * - Wire length
+     - 2,662,412 um
+     - 2,748,350 um
+   * - Power on the workload, of it clock
+     - 24.18 mW, 4.47 mW
+     - 26.46 mW, 5.14 mW
+   * - Static drop, ``VDD`` and ``VSS``
+     - 0.089%, 0.088%
+     - 0.056%, 0.059%
+   * - ``clk_core`` tree: cells, levels to the registers (min, mean, max)
+     - 1,303 cells, 8, 9.97, 11
+     - 1,371 cells, 9, 10.42, 12
+   * - ``clk_core`` insertion delay and skew at the registers, slow
+     - 1.747 ns, 0.199 ns
+     - 1.846 ns, 0.161 ns
+   * - Worst clock slew, typical
+     - 58.3 ps
+     - 70.0 ps
+   * - Output bits per 1,000 cycles, workload
+     - 969
+     - 969
+
+The grade's drop is lower than revision A's although its power is higher. Both are read at the chip's
+TopMetal2 crossings, and the worst point moved from a clock leaf buffer by the resampler (x 808 um) to one
+by the burst engine (x 1212 um). The cause was not analysed further. The tree's cell counts and
+levels come from ``scripts/clock_report.tcl`` on the routed databases.
+
+Not checked here
+----------------
+
+The figures of the path class table come from global routes that the report builds again, not from the
+flow's own routes. Revision A's cells resized against its synthesized netlist were not recorded at release
+1.1, so the row has only the grade's figure.
