@@ -100,6 +100,56 @@ brackets where there are any:
      - +0.263
      - +0.418
 
+.. list-table:: Worst setup or recovery slack by unit (run 160-1, and revision A's global routes)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Unit
+     - Placement
+     - Tree
+     - Global routes
+     - Revision A, global routes
+   * - ``u_burst`` (CIC, shaper, burst engine)
+     - -0.083 (3)
+     - +0.185
+     - +0.356
+     - +0.622
+   * - ``u_resampler``
+     - +0.070
+     - +0.135
+     - +0.263
+     - +0.604
+   * - ``u_fir``
+     - +0.303
+     - +0.264
+     - +0.263
+     - +0.600
+   * - ``u_input``
+     - +0.180
+     - +0.342
+     - +0.347
+     - +0.418
+   * - ``u_output``
+     - +0.547
+     - +0.311
+     - +0.471
+     - +0.621
+   * - ``u_loader``
+     - +1.854
+     - +1.653
+     - +1.393
+     - +0.809
+   * - ``u_ring``
+     - +4.683
+     - +4.098
+     - +4.265
+     - +5.927
+   * - Output ports
+     - +0.772
+     - +0.541
+     - +1.368
+     - +2.098
+
 Before any repair, three endpoints fail, all in the CIC's ``history3`` (-0.083 ns from ``capture_chan``
 through the history multiplexer), and the shaper loop has only 5 ps. The tree stage's setup repair closes
 both. On global routes nothing fails, and the wall is the memory reads: 226 of the 416 read endpoints lie
