@@ -233,3 +233,12 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0 markers
      - -
+   * - release-4, release 1.2 (``release_1_2.rst``)
+     - 1c4efa2, clean clone
+     - make signoff, make handoff and signoff --release on the three revisions and the speed grade, PASS
+     - +0.779 (A, B), +0.762 (C), +0.309 at 6.25 ns (grade)
+     - 0
+     - +0.0313 (A, B), +0.0316 (C), +0.0587 (grade), fast
+     - -
+     - 0
+     - routed DEFs of A, B and C as in release 1.1, of the grade as in 160-1, byte for byte
