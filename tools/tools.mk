@@ -17,6 +17,10 @@ unit_counts = awk '/^=== /{unit=$$2} /[0-9]+ +[0-9.]+ cells$$/{printf "%-16s %7d
 # Run a layout script
 layout = $(PNR) -exit $(1)
 
+# Router hook of a metal fix, which keeps the fix's nets to their guides' layers
+FIX_ROUTE_FILES := tools/route_fix.tcl
+fix_route_hook := FLOW_ROUTE_HOOK=tools/route_fix.tcl
+
 # Prove a netlist equal to the RTL: $(call prove_equal,NETLIST,STAGES,FOLDER,SOURCES)
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
 
