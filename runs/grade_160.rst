@@ -250,10 +250,93 @@ Power is that of the workload run at each grade's own period, at the typical cor
      - 969
      - 969
 
-The grade's drop is lower than revision A's although its power is higher. Both are read at the chip's
-TopMetal2 crossings, and the worst point moved from a clock leaf buffer by the resampler (x 808 um) to one
-by the burst engine (x 1212 um). The cause was not analysed further. The tree's cell counts and
-levels come from ``scripts/clock_report.tcl`` on the routed databases.
+The tree's cell counts and levels come from ``scripts/clock_report.tcl`` on the routed databases. The
+grade's drop is lower than revision A's although its power is higher, for the reason given below.
+
+Static drop
+~~~~~~~~~~~
+
+The files read are those of run signoff-3 for revision A (``build/signoff/dsrc``, whose ``report.json`` is the
+one kept for signoff-3, with 24.18 mW and 0.0888%) and of run signoff-160-2 for the grade
+(``build/signoff/dsrc_160``, 26.46 mW and 0.0591%). Both analyses are set up alike. Each loads both supplies
+with exactly the reported power, instance by instance and the 14 memories included, at 1.2 V and with the same
+layer resistances. The two feed files differ only in their title line, and ``scripts/chip_feeds.py`` writes
+them again unchanged from the two routed DEFs. The grid is the same as well, with its 4,728 ``VDD`` and 4,697
+``VSS`` via stacks from Metal1 up at the same places in both runs. The standard cells' current summed over
+these stacks is 14.54 mA and 16.12 mA, which with the memories' current gives the reported power divided by
+1.2 V.
+
+The grade draws more current and drops more almost everywhere. Its mean ``VDD`` drop is 0.081 mV against
+0.072 mV, and its 99th percentile 0.398 mV against 0.357 mV. Only the worst point is lower, and in each run
+that point is set by a single cell.
+
+The drop at a cell is mostly that of the via stack which feeds its Metal1 rail. In both runs it comes to about
+18.5 mV per mA through the stack (1.066 mV for 57.5 uA, 0.662 mV for 35.9 uA, 0.591 mV for 31.9 uA), and the
+TopMetal1 straps add at most a few tens of microvolts. Open rows have a stack every 75.6 um, so a cell shares
+its current between two of them. The resampler's coefficient memories end 30.08 um short of its sample
+memories, which leaves two gaps of rows, between ``u_coef_even`` and ``u_samp_even`` and between
+``u_coef_odd`` and ``u_samp_odd`` (x 794.98 to 825.06 um). In these gaps every rail is a short piece fed by
+one stack only, on the strap at x 808.52 um for ``VDD`` and 815.08 um for ``VSS``. Revision A's tree placed
+two ``sg13g2_buf_16`` leaf buffers there. ``clkbuf_leaf_5_clk_core`` alone draws 57.3 uA, all of it through
+the stack at (808.52, 476.28), and that gives the 1.066 mV. The grade's tree put no strong cell in the gaps,
+so its largest current through one stack is 32.6 uA. Its worst point lies in an open row just below
+``u_samp_even``, where a branch buffer of the tree and the resampler's sample registers share the stacks
+at x 1169.18 and 1244.78 um.
+
+The lower figure therefore follows from where the tree's strongest buffers were placed, and the grade gains no
+margin from it. No fault was found in either analysis. A ``sg13g2_buf_16`` of the grade (64.2 uA at most)
+placed in a gap would give about 1.19 mV (0.099%), far below the 3% limit.
+
+.. list-table:: Static drop of revision A (signoff-3) and the grade (signoff-160-2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision A
+     - Grade
+   * - Worst ``VDD`` drop, cell (location in um)
+     - 1.066 mV, ``clkbuf_leaf_5_clk_core`` (808.6, 475.8)
+     - 0.674 mV, ``clkbuf_9_6__f_clk_core`` (1212.0, 460.7)
+   * - Worst ``VSS`` drop, cell (location in um)
+     - 1.055 mV, ``clkbuf_0_u_resampler__00240_`` (800.6, 472.2)
+     - 0.709 mV, ``clkbuf_leaf_106_clk_core`` (1184.3, 457.7)
+   * - Largest current through one ``VDD`` stack
+     - 57.5 uA at (808.52, 476.28), in a gap
+     - 32.6 uA at (261.98, 219.24)
+   * - Mean and 99th percentile ``VDD`` drop
+     - 0.072 mV, 0.357 mV
+     - 0.081 mV, 0.398 mV
+   * - Current on each supply
+     - 20.15 mA
+     - 22.05 mA
+   * - Memories, standard cells
+     - 5.61 mA, 14.54 mA
+     - 5.92 mA, 16.12 mA
+   * - Clock tree buffers
+     - 3.59 mA
+     - 4.12 mA
+   * - Share in the FIR group (y below 402 um)
+     - 27.8%
+     - 24.6%
+   * - Share in the resampler group (y 402 to 1064 um)
+     - 69.0%
+     - 72.5%
+   * - Share above the resampler group
+     - 3.2%
+     - 2.9%
+   * - Share in the two gaps between resampler memories
+     - 0.75% (95 cells)
+     - 0.06% (16 cells)
+   * - Feed points on TopMetal1
+     - 470 ``VDD``, 441 ``VSS``
+     - the same 470 and 441
+
+The drop was not run again, and the figures come from the files that the two runs left. The power, and so
+the drop, is the average over the whole bench run from reset. About three quarters of it comes before the
+workload starts (1.228 of 1.690 ms, and 1.217 of 1.614 ms), and that part hardly shortens at the faster core
+clock, so the drop during the workload alone was not computed for either level. Dynamic drop was not
+analysed. Run release-3 left no files in this checkout. Its drop files were therefore not compared with
+signoff-3's, beyond the two percentages in the table above, which agree.
 
 Not checked here
 ----------------
