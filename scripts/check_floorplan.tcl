@@ -208,16 +208,26 @@ for {set chain 0} {$chain < $core_chain_count + 1} {incr chain} {
         }
     }
 }
+# Spare flops stay out of the chains, and an ECO's new flops may leave the core chains unequal by their number
+set spread_limit [expr {[info exists ::env(FLOW_CHAIN_SPREAD)] ? $::env(FLOW_CHAIN_SPREAD) : 1}]
 set scan_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match $scan_family [[$inst getMaster] getName]]} { incr scan_count }
+    if {![string match $scan_family [[$inst getMaster] getName]]} { continue }
+    if {[string match spare_c* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_count
+    }
 }
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 set stitched [tcl::mathop::+ {*}$lengths]
 verdict chains [expr {![llength $chain_faults]}] "8 chains traced: [join [lrange $chain_faults 0 4] {; }]"
-verdict chain_balance [expr {$spread <= 1}] "core chains of $core_lengths flops, ring chain of [lindex $lengths end]"
-verdict chain_coverage [expr {$stitched == $scan_count}] "$stitched of $scan_count scan flops stitched"
+verdict chain_balance [expr {$spread <= $spread_limit}] \
+    "core chains of $core_lengths flops, ring chain of [lindex $lengths end], spread limit $spread_limit"
+verdict chain_coverage [expr {$stitched == $scan_count}] \
+    "$stitched of $scan_count scan flops stitched, $spare_flops spare flops outside the chains"
 
 # Check the routing layers and that TopMetal2 is unused
 verdict signal_layers [expr {$signal_layers eq "Metal1-Metal5" && ![dict exists $layers TopMetal1] &&
