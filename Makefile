@@ -31,6 +31,9 @@ VIEWER := openroad -no_init -exit
 
 .PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
     check-floorplan-160 check-tm2-160
+.PHONY: spare-report-revd test-spare-report revd revd1 equiv-revd equiv-revd1 scan-shift-revd scan-shift-revd1 \
+    clock-report-revd clock-report-revd1 check-floorplan-revd check-floorplan-revd1 check-tm2-revd check-tm2-revd1 \
+    compare-revd compare-revd1 mask-diff-revd1 mask-diff-cases revd1-rtl revd1-bench revd1-synth
 .PHONY: revc-rtl revc-synth revc revc-bench bench-revc model-revc test-bench-revc equiv-revc test-equiv-revc scan-shift-revc clock-report-revc check-tm2-revc \
     xcheck-revc test-xcheck-revc
 .PHONY: all synth floorplan place cts groute route gds path-classes doc-pictures antenna-strict test-antenna-strict revb equiv-revb test-equiv-revb feeds signoff own-checks model picture equiv early check-floorplan test-check-floorplan bench ci versions clean FORCE
@@ -221,6 +224,182 @@ $(REVC)/dsrc_revc.gds: $(REVC)/route.odb scripts/stream_gds.py
 
 revc: $(REVC)/dsrc_revc.gds
 
+# Revision D, spare cells in the fill of revision C's routed layout
+REVD := $(OUT)/revd
+REVD1 := $(OUT)/revd1
+REVD1_RTL := $(patsubst rtl/%,$(REVD1)/rtl/%,$(RTL))
+REVD_PLAN_ARGS := --pitch-um 350 --radius-um 280
+
+$(OUT)/revd/plan.stamp: $(OUT)/revc/route.odb FORCE
+	@mkdir -p $(OUT)/revd
+	@scripts/stamp.sh $@ $(OUT)/revc/route.def scripts/spare_plan.py
+
+$(OUT)/revd/spare_plan.tcl: $(OUT)/revd/plan.stamp
+	python3 scripts/spare_plan.py $(OUT)/revc/route.def $(REVD_PLAN_ARGS) --tcl $@ | grep -v "added a centre"
+
+$(OUT)/revd.stamp: $(OUT)/revd/spare_plan.tcl FORCE
+	@scripts/stamp.sh $@ $(OUT)/revc/route.def $(OUT)/revd/spare_plan.tcl $(SDC) $(SDC_SHIFT) $(SETUP) flow/revd.tcl \
+	    flow/scene_report.tcl
+
+$(OUT)/revd/route.odb: $(OUT)/revd.stamp
+	@echo "revd: spare cells in the fill of revision C"
+	$(SCENES) FLOW_OUT=$(OUT)/revd FLOW_INPUT_DB=$(OUT)/revc/route.odb REVD_PLAN=$(OUT)/revd/spare_plan.tcl \
+	    $(call layout,flow/revd.tcl) > $(OUT)/revd/revd.log 2>&1 || { tail -30 $(OUT)/revd/revd.log; exit 1; }
+	@scripts/log_check.sh $(OUT)/revd/revd.log
+	@grep -E "^(Revision C|Spares|Legalized)|DRT-0199" $(OUT)/revd/revd.log | tail -8
+	@cat $(OUT)/revd/route.scenes.rpt
+
+$(OUT)/revd/dsrc_revd.gds: $(OUT)/revd/route.odb scripts/stream_gds.py
+	@echo "gds: stream-out of revision D"
+	$(PYTHON_EXE) scripts/stream_gds.py $(OUT)/revd/route.def $@ > $(OUT)/revd/gds.log 2>&1 || { tail -20 $(OUT)/revd/gds.log; exit 1; }
+	@cat $(OUT)/revd/gds.log
+
+revd: $(OUT)/revd/dsrc_revd.gds
+
+# Spare cells of revision D: counts, use, and the distance from each unit to the nearest spare of each kind
+# The limit is the cluster plan's radius of 280 um plus the spread of a cluster around its centre.
+SPARE_DEF ?= $(REVD)/route.def
+SPARE_LIMIT_UM ?= 300
+SPARE_REPORT = python3 scripts/spare_report.py --limit-um $(SPARE_LIMIT_UM)
+SPARE_CASES = $(CHECKS)/revd/spare_cases
+
+spare-report-revd: $(REVD)/route.odb
+	mkdir -p $(CHECKS)/revd
+	$(SPARE_REPORT) --json $(CHECKS)/revd/spare_report.json --csv $(CHECKS)/revd/spare_distances.csv $(SPARE_DEF) \
+	    | tee $(CHECKS)/revd/spare_report.log
+
+# Spare report on copies with a cluster removed, an input unconnected, a crowded tie net and a cut NETS section
+# The source must pass, and each case must fail on its own item alone.
+test-spare-report: $(REVD)/route.odb
+	mkdir -p $(SPARE_CASES)
+	python3 tests/cases/spare_report/make_cases.py --limit-um $(SPARE_LIMIT_UM) $(SPARE_DEF) $(SPARE_CASES)
+	$(SPARE_REPORT) $(SPARE_DEF) > $(SPARE_CASES)/source.log \
+	    || { grep "^FAIL" $(SPARE_CASES)/source.log; echo "spare_report: FAIL, the source fails"; exit 1; }
+	@for run in cluster_removed:distance input_unconnected:inputs tie_crowded:ties truncated:parse; do \
+	    name=$${run%%:*}; item=$${run#*:}; log=$(SPARE_CASES)/$$name.log; \
+	    if $(SPARE_REPORT) $(SPARE_CASES)/$$name.def > $$log; then \
+	        echo "spare_report: FAIL, the $$name case passed"; exit 1; fi; \
+	    found=$$(grep -oE "^FAIL [a-z]+" $$log | sort -u | tr '\n' ' '); \
+	    [ "$$found" = "FAIL $$item " ] || { echo "spare_report: FAIL, the $$name case fails on $$found"; exit 1; }; \
+	    grep "^FAIL $$item:" $$log; \
+	done
+	@echo "spare-report rejects the removed cluster, the open input, the crowded tie net and the cut DEF, as it must"
+
+# Revision D1, the fix of eco/revd1_gates.csv on revision D's spares, on Metal1 to Metal3 only
+REVD1_LAYERS ?= Metal1-Metal3
+
+$(REVD1)/synth.stamp: $(REVD1_RTL) FORCE
+	@scripts/stamp.sh $@ $(REVD1_RTL) $(SDC) tools/synth.tcl
+
+$(REVD1)/synth/dsrc.v: $(REVD1)/synth.stamp
+	@echo "revd1: synthesis of the patched RTL"
+	rm -rf $(REVD1)/synth
+	mkdir -p $(REVD1)/synth
+	$(call synthesize,$(REVD1)/synth,$(SDC),$(REVD1_RTL)) > $(REVD1)/synth/synth.log 2>&1 \
+	    || { tail -20 $(REVD1)/synth/synth.log; exit 1; }
+	@$(call synth_summary,$(REVD1)/synth/synth.log)
+
+revd1-synth: $(REVD1)/synth/dsrc.v
+
+$(OUT)/revd1.stamp: $(REVD)/route.odb $(REVD)/dsrc_revd.gds FORCE
+	@mkdir -p $(REVD1)
+	@echo "$(REVD1_LAYERS)" > $(REVD1)/layers.txt
+	@scripts/stamp.sh $@ $(REVD)/route.def eco/revd1_gates.csv $(SETUP) flow/revd1.tcl flow/scene_report.tcl $(FIX_ROUTE_FILES) \
+	    scripts/fix_blockages.py \
+	    $(SDC) $(SDC_SHIFT) $(REVD1)/layers.txt
+
+$(REVD1)/route.odb: $(OUT)/revd1.stamp
+	@echo "revd1: metal-only fix on the spares of revision D, on $(REVD1_LAYERS)"
+	$(SCENES) FLOW_OUT=$(REVD1) FLOW_INPUT_DB=$(REVD)/route.odb REVD1_GATES=eco/revd1_gates.csv $(fix_route_hook) \
+	    PYTHON_EXE=$(PYTHON_EXE) REVD1_BASE_GDS=$(REVD)/dsrc_revd.gds \
+	    REVD1_LAYERS=$(REVD1_LAYERS) $(call layout,flow/revd1.tcl) > $(REVD1)/revd1.log 2>&1 \
+	    || { tail -30 $(REVD1)/revd1.log; exit 1; }
+	@scripts/log_check.sh $(REVD1)/revd1.log
+	@grep -E "^(Revision D|Table|Group|Gate|Nets to|Antenna|Fix paths)|DRT-0199" $(REVD1)/revd1.log | tail -30
+	@cat $(REVD1)/route.scenes.rpt
+
+$(REVD1)/dsrc_revd1.gds: $(REVD1)/route.odb scripts/stream_gds.py
+	@echo "gds: stream-out of revision D1"
+	$(PYTHON_EXE) scripts/stream_gds.py $(REVD1)/route.def $@ > $(REVD1)/gds.log 2>&1 || { tail -20 $(REVD1)/gds.log; exit 1; }
+	@cat $(REVD1)/gds.log
+
+revd1: $(REVD1)/dsrc_revd1.gds
+
+# Own checks of revisions D and D1 on their routed layouts
+# Revision C's ECO put its 11 new core flops into chains 1 and 2, so its core chains differ by up to 11 flops, and
+# revisions D and D1 keep those chains.
+ECO_CHAIN_SPREAD := 11
+$(OUT)/equiv_revd/passed: $(REVD)/route.odb $(REVC)/synth/dsrc.v flow/equiv_netlist.tcl tools/equiv.sh
+	@echo "equiv-revd: revision D's routed netlist against revision C's patched RTL"
+	FLOW_INPUT_DB=$(REVD)/route.odb FLOW_OUT=$(REVD)/route_noscan.v $(call layout,flow/equiv_netlist.tcl) \
+	    > $(REVD)/equiv_netlist.log 2>&1
+	$(call prove_equal,$(REVD)/route_noscan.v,$(REVC)/synth/stages,$(OUT)/equiv_revd,$(REVC_RTL)) | tail -3
+	touch $@
+
+equiv-revd: $(OUT)/equiv_revd/passed
+
+$(OUT)/equiv_revd1/passed: $(REVD1)/route.odb $(REVD1)/synth/dsrc.v flow/equiv_netlist.tcl tools/equiv.sh
+	@echo "equiv-revd1: revision D1's routed netlist against its patched RTL"
+	FLOW_INPUT_DB=$(REVD1)/route.odb FLOW_OUT=$(REVD1)/route_noscan.v $(call layout,flow/equiv_netlist.tcl) \
+	    > $(REVD1)/equiv_netlist.log 2>&1
+	$(call prove_equal,$(REVD1)/route_noscan.v,$(REVD1)/synth/stages,$(OUT)/equiv_revd1,$(REVD1_RTL)) | tail -3
+	touch $@
+
+equiv-revd1: $(OUT)/equiv_revd1/passed
+
+scan-shift-revd: $(REVD)/route.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(REVD)/route.odb CHECKS=build/checks/revd
+
+scan-shift-revd1: $(REVD1)/route.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(REVD1)/route.odb CHECKS=build/checks/revd1
+
+clock-report-revd: $(REVD)/route.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(REVD)/route.odb CHECKS=build/checks/revd
+
+clock-report-revd1: $(REVD1)/route.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(REVD1)/route.odb CHECKS=build/checks/revd1
+
+check-floorplan-revd: $(REVD)/route.odb
+	FLOW_REVISION=B FLOW_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) FLOW_FLOORPLAN=$(OUT)/floorplan.def FLOW_PLACED=$(REVD)/route.def \
+	    $(VIEWER) scripts/check_floorplan.tcl
+
+check-floorplan-revd1: $(REVD1)/route.odb
+	FLOW_REVISION=B FLOW_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) FLOW_FLOORPLAN=$(OUT)/floorplan.def FLOW_PLACED=$(REVD1)/route.def \
+	    $(VIEWER) scripts/check_floorplan.tcl
+
+check-tm2-revd: $(REVD)/dsrc_revd.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(REVD)/dsrc_revd.gds
+
+check-tm2-revd1: $(REVD1)/dsrc_revd1.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(REVD1)/dsrc_revd1.gds
+
+# Pins, pin layers, outline and memories against the level each one is made from
+compare-revd: $(REVC)/route.odb $(REVD)/route.odb
+	mkdir -p build/compare
+	python3 scripts/compare_grade.py $(REVC)/route.def $(REVD)/route.def | tee build/compare/compare_revd.log
+
+compare-revd1: $(REVD)/route.odb $(REVD1)/route.odb
+	mkdir -p build/compare
+	python3 scripts/compare_grade.py $(REVD)/route.def $(REVD1)/route.def | tee build/compare/compare_revd1.log
+
+# Changed masks of revision D1 against revision D, from an XOR of the two GDS files, with the fix's goal of
+# Metal1 to Metal3 as the allowed list. The list is the mask order, so a mask outside the goal is reported, and
+# only a comparison that cannot run fails.
+MASK_DIFF := build/checks/mask_diff
+MASK_GOAL := Metal1 Via1 Metal2 Via2 Metal3
+
+mask-diff-revd1: $(REVD)/dsrc_revd.gds $(REVD1)/dsrc_revd1.gds
+	mkdir -p $(MASK_DIFF)
+	status=0; $(PYTHON_EXE) scripts/mask_diff.py $(REVD)/dsrc_revd.gds $(REVD1)/dsrc_revd1.gds --allowed $(MASK_GOAL) \
+	    --json $(MASK_DIFF)/revd1.json > $(MASK_DIFF)/revd1.log 2>&1 || status=$$?; \
+	    cat $(MASK_DIFF)/revd1.log; [ $$status -le 1 ]
+
+# Mask comparison on generated copies: identical files, a moved Activ shape, a moved Metal2 wire, a moved and an
+# added TopMetal2 shape, a cut file and a missing top cell
+mask-diff-cases: $(OUT)/dsrc.gds
+	rm -rf $(MASK_DIFF)/cases
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/mask_diff/run_cases.sh $(OUT)/dsrc.gds $(MASK_DIFF)/cases
+
 # Speed grade 160 MHz, revision A at a 6.25 ns core period
 # Revision A's flow and scripts build it in its own folder, with the grade's constraints and with its settings read
 # after revision A's. make g160-STAGE runs a stage of revision A's flow for the grade, for example g160-groute.
@@ -324,6 +503,38 @@ model-revc: $(REVC)/design.json
 	python3 $(REVC)/model/make_revc_cases.py $(REVC)/cases
 	diff -r tests/cases/revc $(REVC)/cases -x README.rst
 	@echo "model-revc: the committed revision C case equals a fresh generation"
+
+# Revision D1, the first metal stepping of revision D
+# Its RTL, testbench and model are revision C's patched copies with the patches eco/revd1_*.patch on top.
+REVD1_TB_RUNS := $(REVC_TB_RUNS) "+test=start_clears +seed=17"
+REVD1_TB_DATA := $(REVC_TB_DATA) "tests/cases/revd1/*.hex"
+
+$(REVD1)/rtl.stamp: $(REVC_RTL) FORCE
+	@scripts/stamp.sh $@ $(REVC_RTL) eco/revd1_rtl.patch
+
+$(REVD1_RTL) &: $(REVD1)/rtl.stamp
+	@echo "revd1: revision C's RTL with eco/revd1_rtl.patch"
+	rm -rf $(REVD1)/rtl
+	mkdir -p $(REVD1)/rtl
+	cp $(REVC_RTL) $(REVD1)/rtl/
+	patch -s -p1 -d $(REVD1) < eco/revd1_rtl.patch
+
+revd1-rtl: $(REVD1_RTL)
+
+$(REVD1)/bench.stamp: $(REVC)/design.json FORCE
+	@scripts/stamp.sh $@ $(REVC)/design.json $(wildcard $(REVC)/tb/*.* $(REVC)/model/*.py) eco/revd1_tb.patch \
+	    eco/revd1_model.patch scripts/design_variant.py
+
+$(REVD1)/design.json: $(REVD1)/bench.stamp
+	@echo "revd1: revision C's testbench and model with eco/revd1_tb.patch and eco/revd1_model.patch"
+	rm -rf $(REVD1)/tb $(REVD1)/model
+	mkdir -p $(REVD1)
+	cp -r $(REVC)/tb $(REVC)/model $(REVD1)/
+	patch -s -p1 -d $(REVD1) < eco/revd1_tb.patch
+	patch -s -p1 -d $(REVD1) < eco/revd1_model.patch
+	python3 scripts/design_variant.py --copy $(REVD1) --data $(REVD1_TB_DATA) --runs $(REVD1_TB_RUNS) --out $@
+
+revd1-bench: $(REVD1)/design.json $(REVD1_RTL)
 
 # Revision C's routed netlist against the patched RTL, with scan held off
 $(OUT)/equiv_revc/passed: $(REVC)/route.odb $(REVC)/synth/dsrc.v flow/equiv_netlist.tcl tools/equiv.sh
@@ -438,7 +649,16 @@ $(FEEDS)/dsrc_160_feeds.toml: $(G160)/route.odb scripts/chip_feeds.py
 	mkdir -p $(FEEDS)
 	python3 scripts/chip_feeds.py $(G160)/route.def $@ "the 160 MHz speed grade"
 
-feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml
+$(FEEDS)/dsrc_revd_feeds.toml: $(REVD)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(REVD)/route.def $@ "revision D"
+
+$(FEEDS)/dsrc_revd1_feeds.toml: $(REVD1)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(REVD1)/route.def $@ "revision D1"
+
+feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml \
+    $(FEEDS)/dsrc_revd_feeds.toml $(FEEDS)/dsrc_revd1_feeds.toml
 
 # Whole sign-off of the three revisions and the speed grade, both modes at every corner, and the project's own checks
 # The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones. The three
@@ -801,7 +1021,7 @@ HANDOFF_CORNER_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_MODE=$(call handoff_mode_o
     HANDOFF_CORNER=$(call handoff_corner_of,$*) HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode_of,$*).sdc \
     HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_$(call handoff_corner_of,$*)).spef
 
-.PHONY: handoff handoff-views handoff-revb handoff-revc handoff-160 check-views test-check-views
+.PHONY: handoff handoff-views handoff-revb handoff-revc handoff-160 handoff-revd handoff-revd1 check-views test-check-views
 
 # GDS that sign-off reads
 $(handoff_prefix).gds: $(HANDOFF_GDS)
@@ -892,12 +1112,23 @@ handoff-160: $(G160)/dsrc.gds
 	    HANDOFF_DEF=$(G160)/route.def HANDOFF_GDS=$(G160)/dsrc.gds SDC=constraints/dsrc_160_func.sdc \
 	    SDC_SHIFT=constraints/dsrc_160_shift.sdc
 
-# Views of the three revisions and the speed grade
-handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds
+handoff-revd: $(REVD)/dsrc_revd.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_revd HANDOFF_DB=$(REVD)/route.odb \
+	    HANDOFF_DEF=$(REVD)/route.def HANDOFF_GDS=$(REVD)/dsrc_revd.gds
+
+handoff-revd1: $(REVD1)/dsrc_revd1.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_revd1 HANDOFF_DB=$(REVD1)/route.odb \
+	    HANDOFF_DEF=$(REVD1)/route.def HANDOFF_GDS=$(REVD1)/dsrc_revd1.gds
+
+# Views of the five revisions and the speed grade
+handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
+        $(REVD1)/dsrc_revd1.gds
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-revb
 	$(MAKE) --no-print-directory handoff-revc
 	$(MAKE) --no-print-directory handoff-160
+	$(MAKE) --no-print-directory handoff-revd
+	$(MAKE) --no-print-directory handoff-revd1
 
 # View check on copies of the views with two pins swapped in the pin order, one pin moved in the abstract and the
 # slow functional Liberty in place of the fast one

@@ -273,12 +273,12 @@ Registers are 8 bits wide. All reset to 0, except ``ID``.
      - ``OVERLOAD``
      - ro
      - 0x00
-     - Revision C only. Bit ``k`` is the sticky overload flag of channel ``k`` (section Overload flags of each channel).
+     - Revisions C, D and D1. Bit ``k`` is the sticky overload flag of channel ``k`` (section Overload flags of each channel).
    * - 0x07
      - ``REVISION``
      - ro
-     - 0x01
-     - Revision C only. Reads 0x01.
+     - see text
+     - Revisions C, D and D1. Reads 0x01 in revisions C and D, and 0x02 in revision D1.
    * - 0x08 to 0x0F
      - ``TDATA0`` to ``TDATA7``
      - ro
@@ -290,7 +290,7 @@ Registers are 8 bits wide. All reset to 0, except ``ID``.
      - 0xD5
      - Block identifier
 
-Unused bits read 0 and ignore writes. A read of an unmapped address returns 0. In revisions A and B the addresses 0x06 and 0x07 are unmapped, so ``REVISION`` reads 0x00 there and 0x01 in revision C. ``ID`` reads 0xD5 in all three. A write to 0x06 or 0x07 is refused in every revision, as a write to a read-only or unmapped address.
+Unused bits read 0 and ignore writes. A read of an unmapped address returns 0. In revisions A and B the addresses 0x06 and 0x07 are unmapped, so ``REVISION`` reads 0x00 there, 0x01 in revisions C and D and 0x02 in revision D1. ``ID`` reads 0xD5 in all of them. A write to 0x06 or 0x07 is refused in every revision, as a write to a read-only or unmapped address.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -332,7 +332,7 @@ Overload flags of each channel
 Revision C keeps a sticky overload flag for each channel next to ``STATUS.overload``. The burst engine runs one channel at a time, and a clamp in the shaper while it runs a burst of channel ``k`` sets ``OVERLOAD`` bit ``k``. The same clamp sets ``STATUS.overload``, so that once the flags have settled ``STATUS.overload`` is 1 exactly when some ``OVERLOAD`` bit is 1. Each bit follows the rules of ``STATUS.overload``:
 
 * It is kept in the core and set in the same ``clk_core`` cycle as ``STATUS.overload``.
-* It is cleared by a core reset, or by writing 1 to ``CLEAR`` bit 1. That one clear, carried by the same handshake, clears ``STATUS.overload`` and every ``OVERLOAD`` bit in the same ``clk_core`` cycle.
+* It is cleared by a core reset, or by writing 1 to ``CLEAR`` bit 1. That one clear, carried by the same handshake, clears ``STATUS.overload`` and every ``OVERLOAD`` bit in the same ``clk_core`` cycle. In revision D1 a start of the converter clears them in the same way (section Flags at a start in revision D1).
 * A clamp in the cycle in which the clear takes effect leaves ``STATUS.overload`` and the bit of that clamp's channel set. The other bits are cleared.
 * A ring reset leaves the bits set. They read 0x00 during the ring reset, and the first register read that the node can take after it returns the core's flags again.
 
@@ -340,7 +340,19 @@ Each bit and ``STATUS.overload`` cross to ``clk_ring`` through a synchroniser of
 
 After a core reset every ``OVERLOAD`` bit reads 0 from the first ``clk_ring`` cycle after ``rst_core_n`` rises, because the reset lasts at least four ``clk_ring`` periods. After a ring reset the node takes its first byte at the third rising edge of ``clk_ring``, and the data byte of a register read comes three bytes after the hop byte, by which time both synchronisers show the core's flags.
 
-To tell the revisions apart, read ``REVISION``. It reads 0x01 in revision C and 0x00 in revisions A and B, where ``OVERLOAD`` also reads 0x00.
+To tell the revisions apart, read ``REVISION``. It reads 0x02 in revision D1, 0x01 in revisions C and D, and 0x00 in revisions A and B, where ``OVERLOAD`` also reads 0x00. Revision D has the function of revision C and the same answer.
+
+Flags at a start in revision D1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision D1 a start of the converter clears ``STATUS.overload`` and every ``OVERLOAD`` bit, so that after a restart the flags show only the clamps of the new stream. ``STATUS.frame_error`` is not cleared by a start. The start is the ``clk_core`` cycle in which the core captures ``MODE``, ``RATIO_N`` and ``RATIO_D`` (section Starting and stopping), and the flags are clear from the next cycle on, exactly as after a clear through ``CLEAR`` bit 1 that takes effect in that cycle. The rules of a clear apply to a start too:
+
+* A clamp in the cycle of the start leaves ``STATUS.overload`` and the bit of that clamp's channel set. The other bits are cleared.
+* A start and a clear never take effect in the same cycle. The core does not start in a cycle in which it takes a table transfer or a flag clear, so a clear that reaches the core in the cycle of a start takes effect first and the start follows in a later cycle. Both leave the flags clear.
+* A start without ``CTRL.run`` cycling, after a core reset with ``CTRL.run`` still 1, clears the flags too. They are already clear after the reset.
+* The cleared flags cross to ``clk_ring`` as a clear does, from 1 to 3 ``clk_ring`` cycles after the start plus up to one ``clk_core`` period. When the core starts as soon as it sees ``run``, a register read whose data byte leaves the node 4 or more ``clk_ring`` cycles after the ``CTRL`` write's data byte reads them clear. A read that comes earlier, or while the start waits for the output link to empty or for a table transfer, can still return the flags of the last stream.
+
+To keep the flags of a stream, read ``OVERLOAD`` and ``STATUS`` after ``CTRL.run = 0`` and before the next ``CTRL.run = 1``. Revisions C and D keep the flags across a start until they are cleared through ``CLEAR``.
 
 Because the reset values of ``RATIO_N`` and ``RATIO_D`` are 0, you must write a valid mode and ratio before ``run`` can be set.
 
@@ -450,7 +462,11 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Core reset while a word is on offer
      - The word is withdrawn.
    * - Clamp event or frame error in the cycle of its ``CLEAR``
-     - The flag stays set. In revision C the ``OVERLOAD`` bit of that clamp's channel stays set too, and the other bits are cleared.
+     - The flag stays set. In revisions C, D and D1 the ``OVERLOAD`` bit of that clamp's channel stays set too, and the other bits are cleared.
+   * - Clamp event in the cycle of a start (revision D1)
+     - ``STATUS.overload`` and the ``OVERLOAD`` bit of that clamp's channel stay set, and the other bits are cleared.
+   * - Flag clear and start both pending (revision D1)
+     - They take effect in different ``clk_core`` cycles, the clear first. Both clear the overload flags.
    * - Table read word arrives with a read of ``TDATA7``
      - ``tdata_valid`` is set.
 
