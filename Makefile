@@ -31,7 +31,7 @@ VIEWER := openroad -no_init -exit
 
 .PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
     check-floorplan-160 check-tm2-160
-.PHONY: spare-report-revd test-spare-report revd revd1 equiv-revd equiv-revd1 scan-shift-revd scan-shift-revd1 \
+.PHONY: bench-revd1 test-bench-revd1 model-revd1 revd1-rtl revd1-bench revd1-synth spare-report-revd test-spare-report revd revd1 equiv-revd equiv-revd1 scan-shift-revd scan-shift-revd1 \
     clock-report-revd clock-report-revd1 check-floorplan-revd check-floorplan-revd1 check-tm2-revd check-tm2-revd1 \
     compare-revd compare-revd1 mask-diff-revd1 mask-diff-cases revd1-rtl revd1-bench revd1-synth
 .PHONY: revc-rtl revc-synth revc revc-bench bench-revc model-revc test-bench-revc equiv-revc test-equiv-revc scan-shift-revc clock-report-revc check-tm2-revc \
@@ -284,6 +284,24 @@ test-spare-report: $(REVD)/route.odb
 	    grep "^FAIL $$item:" $$log; \
 	done
 	@echo "spare-report rejects the removed cluster, the open input, the crowded tie net and the cut DEF, as it must"
+
+# Revision D1's testbench on its RTL, its broken copies and its model case
+bench-revd1: $(REVD1)/design.json $(REVD1_RTL)
+	ln -sfn $(CURDIR)/tests $(REVD1)/tests
+	BENCH_BUILD=$(CURDIR)/build/bench_revd1 $(REVD1)/tb/run_bench.sh | tee build/bench_revd1.log
+	grep -qE "[1-9][0-9]* starts were due in the cycle of a flag clear" build/bench_revd1/test_start_clears-seed_17.log
+
+# It builds the testbench once for each copy, so it runs outside CI (about 40 minutes).
+test-bench-revd1: $(REVD1)/design.json $(REVD1_RTL)
+	tests/cases/revd1_bad/run_bad_copies.sh $(REVD1) build/revd1_bench
+
+model-revd1: $(REVD1)/design.json
+	python3 $(REVD1)/model/test_model.py
+	rm -rf $(REVD1)/cases
+	mkdir -p $(REVD1)/cases
+	python3 $(REVD1)/model/make_revd1_cases.py $(REVD1)/cases
+	diff -r tests/cases/revd1 $(REVD1)/cases -x README.rst
+	@echo "model-revd1: the committed revision D1 case equals a fresh generation"
 
 # Revision D1, the fix of eco/revd1_gates.csv on revision D's spares, on Metal1 to Metal3 only
 REVD1_LAYERS ?= Metal1-Metal3
@@ -660,24 +678,36 @@ $(FEEDS)/dsrc_revd1_feeds.toml: $(REVD1)/route.odb scripts/chip_feeds.py
 feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml \
     $(FEEDS)/dsrc_revd_feeds.toml $(FEEDS)/dsrc_revd1_feeds.toml
 
-# Whole sign-off of the three revisions and the speed grade, both modes at every corner, and the project's own checks
-# The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones. The three
-# sign-off runs go side by side, each with its own output folder and log.
-SIGNOFF_CONFIGS := dsrc dsrc_revb dsrc_revc dsrc_160
+# Whole sign-off of the five revisions and the speed grade, both modes at every corner, and the project's own checks
+# The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones. The layouts
+# are make's prerequisites, so no flow run overlaps a sign-off run, and the own checks run once every sign-off run
+# has ended. Sign-off runs go side by side, as many as SIGNOFF_JOBS, each with its own output folder and log and
+# SIGNOFF_CORES cores. A run peaked at 14.1 GiB (runs.rst, section Sign-off resources), so the default takes
+# 16 GiB a run and keeps 4 GiB for the rest of the machine: two runs side by side on 48 GiB and 15 cores.
+SIGNOFF_CONFIGS := dsrc dsrc_revc dsrc_revd dsrc_revd1 dsrc_revb dsrc_160
+SIGNOFF_PEAK_GIB ?= 16
+SIGNOFF_RESERVE_GIB ?= 4
+SIGNOFF_CORES ?= 7
+SIGNOFF_JOBS ?= $(shell scripts/signoff_jobs.sh $(SIGNOFF_PEAK_GIB) $(SIGNOFF_RESERVE_GIB) $(SIGNOFF_CORES))
 
 signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/design.json $(REVC_RTL) $(G160)/dsrc.gds \
-        $(G160)/design.json feeds
+        $(G160)/design.json $(REVD)/dsrc_revd.gds $(REVD1)/dsrc_revd1.gds $(REVD1)/design.json $(REVD1)/synth/dsrc.v \
+        $(REVD1_RTL) feeds
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	mkdir -p build/signoff; \
+	mkdir -p build/signoff build/measure; \
+	echo "signoff: $(words $(SIGNOFF_CONFIGS)) configurations, $(SIGNOFF_JOBS) side by side with $(SIGNOFF_CORES) cores each"; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
+	    while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_JOBS) ]; do sleep 10; done; \
+	    echo "signoff: start signoff/$$config.toml at $$(date +%T)"; \
+	    rm -f build/measure/$$config.json; \
+	    python3 scripts/measure_run.py --name $$config --out build/measure/$$config.json -- \
+	        signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
 	done; \
+	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    wait -n || status=1; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "signoff: signoff/$$config.toml"; tail -n 1 build/signoff/$$config.log; \
+	    echo "signoff: signoff/$$config.toml"; tail -n 2 build/signoff/$$config.log; \
+	    grep -q '"status": 0,' build/measure/$$config.json 2>/dev/null || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

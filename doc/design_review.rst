@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``).
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -237,3 +237,63 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - The plan gives revision A's drop (0.089% at 24.2 mW) and scales it.
      - signoff-160-2
      - 0.056% on ``VDD`` and 0.059% on ``VSS`` at 26.46 mW, fed at the chip's TopMetal2 crossings.
+   * - 38
+     - The gate table calls ``u_loader._0249_`` a hold term, so ``overload_keep`` (``_0249_`` or a start) would hold the flag at a start, or set it, instead of clearing it. The table also does not show that ``u_loader._0041_`` is high in the start's own cycle.
+     - high
+     - The specification gives each tap's polarity: ``_0249_`` is low while the flag holds, and the gate's ``nand2`` gives the event or the held flag, so the start lowers the held flag; ``_0041_`` is the ``begin_start`` term at ``ctl_start``'s D input. The table's reason column says so.
+     - ``make equiv-revd1``, sign-off's ``equiv`` and ``rtl`` on revision D1, the run ``start_clears``
+     - The equivalence tool proves revision D1's routed netlist equal to the patched RTL (EQUIVALENT, exit 0). ``start_clears`` passes, and ``bad_start_keeps_status`` fails it.
+   * - 39
+     - The pitch's budget does not hold on its own numbers: one drive-1 spare 280 um from a drive-1 net spends 0.53 ns of wire, 0.57 ns at the check's 300 um, over 0.5 ns, and a cluster's only flop or multiplexer used twice puts the second one about 560 um away. The start term of revision D1 runs 390 um.
+     - high
+     - The budget is 0.6 ns of wire for each spare in series, with both wires counted and each gate's delay on top. The plan names the second-nearest flop and multiplexer as unbounded and the 390 um start wire as over the pitch, timed by the flow.
+     - ``make revd1`` (``route.fix_paths.rpt``), sign-off's slack and electrical checks on revision D1
+     - Worst setup slack through the fix's pins +2.72 ns at the slow corner (run revd1-10). Sign-off's slack and slew on revision D1 in run signoff-revd1-1.
+   * - 40
+     - The mask goal is missed with nothing failing: the fix changes Metal4, Metal5, Via3 and Via4, tapped nets that lay on Metal1 to Metal3 were rerouted onto Metal4, and the router moved untouched nets. The fallback was taken without trying every untouched net held and all of Metal4 and Metal5 blocked.
+     - high
+     - Both were tried (runs revd1-4 and revd1-8): the router then routes about 1,000 nets again. The record lists the nets on Metal4 and Metal5 and why, ``make mask-diff-revd1`` reports every mask outside the goal, and ``make mask-diff-cases`` shows the script failing on a moved base shape and on a moved or added TopMetal2 shape.
+     - Runs revd1-1 to revd1-10, ``make mask-diff-revd1``, ``make mask-diff-cases``
+     - Nine masks change: Metal1 to Metal5 and Via1 to Via4. The base layers, TopVia1 and TopMetal1 are unchanged, and the goal of five masks is not met.
+   * - 41
+     - A read "4 or more ``clk_ring`` cycles" after the ``CTRL`` write can return the old flags: run seen after 3 ``clk_core`` cycles, the flags one cycle later, 7.3 ns of wire and 3 ``clk_ring`` cycles give 156.4 ns, 3.6 ns under 160 ns, and the reference edge was not named.
+     - medium
+     - The interface names the ``clk_ring`` edge that takes the write's data byte, derives the 156.4 ns once, and promises 5 edges. The testbench still reads at exactly 4 edges and finds the flags clear.
+     - The run ``start_clears``
+     - Pass. The read whose data byte is taken 4 edges after the write's reads 0x00.
+   * - 42
+     - "Never in the same cycle" was loose (the clear is not always first), a testbench cannot show it by random runs, and a clamp in the cycle of a start may be unreachable.
+     - medium
+     - The interface says that a clear taken in a start's cycle takes effect and the start waits, and that a clamp cannot reach a start's cycle from the ports. An internal check asserts it in every cycle of every run and counts the coincidences.
+     - The internal check Start clear in every run, ``test-bench-revd1``
+     - One start was due in the cycle of a clear and came one cycle later. No clamp met a start in 34 starts (closest 21 cycles), so that rule is unexercised and ``bad_start_wins`` is a listed miss.
+   * - 43
+     - The frozen tables do not show what the evidence claims: revision D has no goal on added cells, revision D1 keeps no clock tree, a DEF holds no mask shapes, and the 38 spare flops are neither paired in the equivalence proof nor clocked.
+     - medium
+     - Revision D gets a goal of at most 836 added cells, revision D1 keeps ``clock_tree``, the masks come from the GDS XOR, and the plan says that the spare flops held in reset are constants to the proof.
+     - Sign-off's ``frozen``, ``goals``, ``equiv`` and ``constrained`` on both levels
+     - ``frozen`` passes on revision D (signoff-revd-1) and revision D1 (with ``clock_tree``). ``equiv`` passes on revision D.
+   * - 44
+     - Hold at the fast corner can still be lost: the moved pins lighten their old nets, so other sinks get faster, and rerouted nets change their delays, while the goal over the whole design can hide a local drop.
+     - medium
+     - The fix script reports hold through every fix pin at the fast corner in both modes, and the sign-off goal holds 31 ps over the whole design.
+     - ``make revd1`` (``route.fix_paths.rpt``), sign-off's hold on revision D1
+     - Worst hold through the fix's pins +0.370 ns at the fast corner. The whole design's hold in run signoff-revd1-1.
+   * - 45
+     - The antenna rule is incomplete: a cure by metal alone is a jump to a higher layer, which adds a mask, a spare diode can be 300 um away, and new branches change the ratios of the tapped nets' gates.
+     - medium
+     - The plan says that a jump adds its layer's mask and that a diode joins below the failing wire. Sign-off's antenna check covers every net.
+     - Sign-off's ``antenna`` on revision D1
+     - The fix script's antenna check finds 0 violations. Sign-off's in run signoff-revd1-1.
+   * - 46
+     - A spare flop cannot move to its clock leaf, so a far leaf (the ``clk_ring`` leaves with room lie about 650 um from the ring node) puts a long wire on the clock and breaks the 150 ps clock slew limit, and its reset must be the one behind the test-mode bypass.
+     - low
+     - The plan says so, and that such a fix takes another cluster's flop or another leaf. The spare report does not check the flops' distance to a leaf with room, which is listed as open.
+     - None, since revision D1 uses no flop
+     - Open.
+   * - 47
+     - The check's 300 um does not follow from the plan's 280 um and the cluster spread of 25 um, and the decode of ``REVISION`` does not show that a read forwarded for another node is left alone.
+     - low
+     - The plan gives the measured spread of 25.4 um and says that the check is not guaranteed by the plan. ``u_ring._0039_`` is low only at the register byte of a read addressed to this node.
+     - ``make spare-report-revd``, ``make equiv-revd1``, the run ``ring``
+     - 291 um at most against 300 um (run revd-1). Equivalence proved, and the ``ring`` run passes on revision D1.

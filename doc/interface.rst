@@ -347,10 +347,10 @@ Flags at a start in revision D1
 
 In revision D1 a start of the converter clears ``STATUS.overload`` and every ``OVERLOAD`` bit, so that after a restart the flags show only the clamps of the new stream. ``STATUS.frame_error`` is not cleared by a start. The start is the ``clk_core`` cycle in which the core captures ``MODE``, ``RATIO_N`` and ``RATIO_D`` (section Starting and stopping), and the flags are clear from the next cycle on, exactly as after a clear through ``CLEAR`` bit 1 that takes effect in that cycle. The rules of a clear apply to a start too:
 
-* A clamp in the cycle of the start leaves ``STATUS.overload`` and the bit of that clamp's channel set. The other bits are cleared.
-* A start and a clear never take effect in the same cycle. The core does not start in a cycle in which it takes a table transfer or a flag clear, so a clear that reaches the core in the cycle of a start takes effect first and the start follows in a later cycle. Both leave the flags clear.
+* A clamp in the cycle of the start leaves ``STATUS.overload`` and the bit of that clamp's channel set. The other bits are cleared. This cannot happen in use, because the converter clamps only while it runs and a start comes only after ``run`` has been low in the core, for at least the 4 ``clk_ring`` cycles between two ``CTRL`` writes. The rule is given so that the flags are defined in every cycle.
+* A start and a clear never take effect in the same cycle. When a flag clear is taken in a cycle in which the core would start, the clear takes effect in that cycle and the start waits at least one cycle. Both leave the flags clear.
 * A start without ``CTRL.run`` cycling, after a core reset with ``CTRL.run`` still 1, clears the flags too. They are already clear after the reset.
-* The cleared flags cross to ``clk_ring`` as a clear does, from 1 to 3 ``clk_ring`` cycles after the start plus up to one ``clk_core`` period. When the core starts as soon as it sees ``run``, a register read whose data byte leaves the node 4 or more ``clk_ring`` cycles after the ``CTRL`` write's data byte reads them clear. A read that comes earlier, or while the start waits for the output link to empty or for a table transfer, can still return the flags of the last stream.
+* The cleared flags cross to ``clk_ring`` as a clear does, from 1 to 3 ``clk_ring`` cycles after the start plus up to one ``clk_core`` period. The core sees ``run`` 2 to 3 ``clk_core`` cycles after the ``clk_ring`` edge that takes the ``CTRL`` write's data byte, and starts in that cycle when the output link is empty. The flags are then clear in the core at most 4 ``clk_core`` cycles (29.1 ns) after that edge, and at the node at most 3 ``clk_ring`` cycles and 7.3 ns later, 156.4 ns in all. A register read whose data byte is taken 5 or more ``clk_ring`` edges after that edge therefore reads them clear. One taken after 4 edges reads them clear in the testbench too, but with only 3.6 ns of margin. A read that comes earlier, or while the start waits for the output link to empty, can still return the flags of the last stream.
 
 To keep the flags of a stream, read ``OVERLOAD`` and ``STATUS`` after ``CTRL.run = 0`` and before the next ``CTRL.run = 1``. Revisions C and D keep the flags across a start until they are cleared through ``CLEAR``.
 
@@ -464,9 +464,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Clamp event or frame error in the cycle of its ``CLEAR``
      - The flag stays set. In revisions C, D and D1 the ``OVERLOAD`` bit of that clamp's channel stays set too, and the other bits are cleared.
    * - Clamp event in the cycle of a start (revision D1)
-     - ``STATUS.overload`` and the ``OVERLOAD`` bit of that clamp's channel stay set, and the other bits are cleared.
-   * - Flag clear and start both pending (revision D1)
-     - They take effect in different ``clk_core`` cycles, the clear first. Both clear the overload flags.
+     - ``STATUS.overload`` and the ``OVERLOAD`` bit of that clamp's channel stay set, and the other bits are cleared. It cannot be reached from the ports.
+   * - Flag clear taken in the cycle of a start (revision D1)
+     - The clear takes effect in that cycle and the start waits at least one cycle. Both clear the overload flags.
    * - Table read word arrives with a read of ``TDATA7``
      - ``tdata_valid`` is set.
 

@@ -198,8 +198,8 @@ puts "Guides of the changed nets by layer: $guide_layers"
 # Block the free space of the layers above the fix's around the changed nets
 # The router takes the changed nets onto Metal4 and Metal5 even with their guides below, so the free tracks there
 # are blocked in a window around the cells of each changed net, with a gap around each wire of revision D, which
-# keeps those wires where they are (runs revd1-2, revd1-3 and revd1-5). It still moves a few nets there to make
-# way, and the changed nets take their tracks.
+# keeps those wires where they are (runs revd1-2 and revd1-3). It still moves a few nets there to make way, and
+# the changed nets take their tracks (run revd1-10).
 set tech [[ord::get_db] getTech]
 set top_layer [lindex [split $fix_layers -] end]
 set blocked_layers {}

@@ -61,6 +61,8 @@ prelude=(
     "revision B configuration|signoff validate signoff/dsrc_revb.toml"
     "revision C configuration|signoff validate signoff/dsrc_revc.toml"
     "revision C's patched RTL, testbench and model|$run revc-rtl revc-bench"
+    "revision D and D1 configurations|signoff validate signoff/dsrc_revd.toml && signoff validate signoff/dsrc_revd1.toml"
+    "revision D1's patched RTL, testbench and model|$run revd1-rtl revd1-bench"
     "flow through global placement|$run place"
 )
 start_lane prelude "${prelude[@]}"
@@ -72,7 +74,7 @@ if grep -q FAILED "$lanes/prelude.results"; then
     side_by_side=0
 fi
 
-# Revisions A, B and C after placement, on layout and synthesis scripts of 8 threads
+# Revisions A to D1 after placement, on layout and synthesis scripts of 8 threads
 layout=(
     "revision A routed and streamed|$run gds"
     "clock report with a late west link register|$run test-clock-report"
@@ -90,6 +92,15 @@ layout=(
     "equivalence with a changed ECO gate|$run test-equiv-revc"
     "scan shift through revision C's chains|$run scan-shift-revc"
     "no TopMetal2 in revision C's GDS|$run check-tm2-revc"
+    "revision D, spares in revision C's fill|$run revd"
+    "spares by kind and their distance from every unit|$run spare-report-revd"
+    "spare report on a removed cluster, an open input, a crowded tie net and a cut DEF|$run test-spare-report"
+    "revision D against revision C|$run compare-revd"
+    "revision D1 as a metal fix on revision D's spares|$run revd1"
+    "revision D1 against revision D|$run compare-revd1"
+    "revision D1's netlist against its patched RTL|$run equiv-revd1"
+    "masks that revision D1 changes|$run mask-diff-revd1"
+    "scan shift through revision D1's chains|$run scan-shift-revd1"
 )
 
 # Speed grade through routing, then revision A's checks of its placed layout, which fit in this lane's time
@@ -131,18 +142,24 @@ revc_bench=(
     "unknown outputs with the channel flags out of reset|$run test-xcheck-revc"
 )
 start_lane bench-revc "${revc_bench[@]}"
+revd1_bench=(
+    "patched model and the revision D1 case|$run model-revd1"
+    "revision D1's patched testbench on its RTL|$run bench-revd1"
+)
+start_lane bench-revd1 "${revd1_bench[@]}"
 
-# Hand-off views and the grade comparison, once all four layouts are routed
+# Hand-off views, the grade comparison and the mask cases, once all six layouts are routed
 # Each view is written by a session of 4 threads, so 3 jobs keep the lane at 12 threads.
 wait_lanes layout grade
 handoff=(
     "speed grade's outline, pins and memories against revision A's|$run compare-160"
     "grade comparison with a moved pin, a pin on another layer, a narrower die and a moved memory|$run test-compare-160"
-    "hand-off views of the three revisions and the speed grade|$run -j 3 handoff"
+    "hand-off views of the five revisions and the speed grade|$run -j 3 handoff"
     "view check on bad views|$run test-check-views"
 )
 start_lane handoff "${handoff[@]}"
-wait_lanes bench bench-revc handoff
+start_lane masks "mask list on a moved base shape, a moved wire and moved and added TopMetal2 shapes|$run mask-diff-cases"
+wait_lanes bench bench-revc bench-revd1 handoff masks
 
 # Print each lane's log
 for lane in "${lane_order[@]}"; do

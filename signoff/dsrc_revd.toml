@@ -34,7 +34,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_c*"]
 reason = "the spare cells and their tie cells are added in sites that fill cells held; the spare flops' clock pins are tied low"
 
-# No cell of revision C moves or changes its size
+# No cell of revision C moves or changes its size, and the spares are the only new cells
 
 [[goal]]
 figure = "cells_moved"
@@ -43,6 +43,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 836
 
 [[goal]]
 figure = "die_area_um2"

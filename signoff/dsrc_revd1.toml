@@ -29,7 +29,7 @@ gds = "build/flow/revd1/dsrc_revd1.gds"
 
 [frozen]
 start = "build/flow/revd/route.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal fix on the spares of revision D; the base layers and the layers above Metal5 stay as they are"
 
@@ -64,7 +64,7 @@ min = 0.031
 top = "tb_dsrc"
 files = ["build/flow/revd1/tb/tb_dsrc.sv", "build/flow/revd1/tb/bench_internal.sv"]
 inc = ["build/flow/revd1/tb"]
-plusargs = ["+test=resets +seed=7"]
+plusargs = ["+test=resets +seed=7", "+test=start_clears +seed=17"]
 
 # Chip feed points
 
