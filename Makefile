@@ -31,7 +31,7 @@ VIEWER := openroad -no_init -exit
 
 .PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
     check-floorplan-160 check-tm2-160
-.PHONY: bench-revd1 test-bench-revd1 model-revd1 revd1-rtl revd1-bench revd1-synth spare-report-revd test-spare-report revd revd1 equiv-revd equiv-revd1 scan-shift-revd scan-shift-revd1 \
+.PHONY: xcheck-revd1 bench-revd1 test-bench-revd1 model-revd1 revd1-rtl revd1-bench revd1-synth spare-report-revd test-spare-report revd revd1 equiv-revd equiv-revd1 scan-shift-revd scan-shift-revd1 \
     clock-report-revd clock-report-revd1 check-floorplan-revd check-floorplan-revd1 check-tm2-revd check-tm2-revd1 \
     compare-revd compare-revd1 mask-diff-revd1 mask-diff-cases revd1-rtl revd1-bench revd1-synth
 .PHONY: revc-rtl revc-synth revc revc-bench bench-revc model-revc test-bench-revc equiv-revc test-equiv-revc scan-shift-revc clock-report-revc check-tm2-revc \
@@ -598,6 +598,13 @@ xcheck-revc: $(REVC_XCHECK) $(REVC_RTL)
 	    | tee build/checks/revc/xcheck/xcheck.log; scripts/sim_verdict.sh xcheck build/checks/revc/xcheck/xcheck.log $${PIPESTATUS[0]}
 	grep -q "^xcheck: register 0x06 reads" build/checks/revc/xcheck/xcheck.log
 
+# Four-state check of revision D1's RTL with revision C's patched bench, which reads 0x06 and 0x07
+xcheck-revd1: $(REVC_XCHECK) $(REVD1_RTL)
+	mkdir -p build/checks/revd1/xcheck
+	set +e; $(call simulate,xcheck_tb,$(KIT_MODELS),$(REVC_XCHECK) $(REVD1_RTL)) 2>&1 \
+	    | tee build/checks/revd1/xcheck/xcheck.log; scripts/sim_verdict.sh xcheck build/checks/revd1/xcheck/xcheck.log $${PIPESTATUS[0]}
+	grep -q "^xcheck: register 0x06 reads" build/checks/revd1/xcheck/xcheck.log
+
 # Four-state simulation with channel flags that keep their value in reset
 test-xcheck-revc: $(REVC_XCHECK) $(REVC_RTL)
 	mkdir -p $(CHECKS)/cases/xcheck_flags_reset
@@ -631,12 +638,15 @@ test-equiv-revb: $(OUT)/equiv_revb/passed
 
 # The kit's antenna deck made stricter, on the four GDS files
 # It runs outside sign-off and the own checks, because it takes about ten minutes a revision.
-antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds
+antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
+        $(REVD1)/dsrc_revd1.gds
 	@status=0; \
 	scripts/antenna_strict.sh $(OUT)/dsrc.gds dsrc build/antenna/dsrc || status=1; \
 	scripts/antenna_strict.sh $(REVB)/dsrc_revb.gds dsrc build/antenna/dsrc_revb || status=1; \
 	scripts/antenna_strict.sh $(REVC)/dsrc_revc.gds dsrc build/antenna/dsrc_revc || status=1; \
 	scripts/antenna_strict.sh $(G160)/dsrc.gds dsrc build/antenna/dsrc_160 || status=1; \
+	scripts/antenna_strict.sh $(REVD)/dsrc_revd.gds dsrc build/antenna/dsrc_revd || status=1; \
+	scripts/antenna_strict.sh $(REVD1)/dsrc_revd1.gds dsrc build/antenna/dsrc_revd1 || status=1; \
 	exit $$status
 
 # Stricter antenna check on a gate with a long Metal1 wire and no diode
@@ -717,9 +727,12 @@ signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/des
 OWN_CHECKS := scan-shift scan-shift-revb scan-shift-revc xcheck xcheck-revc clock-report clock-report-revb \
     clock-report-revc check-floorplan check-floorplan-revb compare-revb compare-revc check-tm2 check-tm2-revb \
     check-tm2-revc equiv-revb equiv-revc scan-shift-160 clock-report-160 check-floorplan-160 check-tm2-160 compare-160 \
-    equiv-160
+    equiv-160 scan-shift-revd scan-shift-revd1 clock-report-revd clock-report-revd1 check-floorplan-revd \
+    check-floorplan-revd1 check-tm2-revd check-tm2-revd1 compare-revd compare-revd1 equiv-revd equiv-revd1 \
+    spare-report-revd mask-diff-revd1 xcheck-revd1
 
-own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds
+own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
+        $(REVD1)/dsrc_revd1.gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
