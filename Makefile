@@ -303,7 +303,8 @@ model-revd1: $(REVD1)/design.json
 	diff -r tests/cases/revd1 $(REVD1)/cases -x README.rst
 	@echo "model-revd1: the committed revision D1 case equals a fresh generation"
 
-# Revision D1, the fix of eco/revd1_gates.csv on revision D's spares, on Metal1 to Metal3 only
+# Revision D1, the fix of eco/revd1_gates.csv on revision D's spares
+# The changed nets' guides keep to REVD1_LAYERS. The router still takes four of them onto Metal4 and Metal5.
 REVD1_LAYERS ?= Metal1-Metal3
 
 $(REVD1)/synth.stamp: $(REVD1_RTL) FORCE
@@ -781,7 +782,8 @@ doc/dsrc_160_grade.png: doc/dsrc_route.png doc/dsrc_160_route.png
 	convert -background white -gravity south doc/dsrc_route.png -size 40x10 xc:white doc/dsrc_160_route.png \
 	    +append -strip +dither -colors 64 PNG8:$@
 
-doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.png
+doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.png doc/dsrc_revd_spares.png \
+    doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png
 
 # Setup slack by path class and by unit at placement, behind the tree and on global routes
 path-classes: $(OUT)/groute.odb scripts/path_classes.tcl
@@ -848,6 +850,20 @@ bench-revc: $(REVC)/design.json $(REVC_RTL)
 doc/dsrc_revc_eco.png: $(REVC)/route.odb $(REVB)/route.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py $(REVB)/route.def $(REVC)/route.def --patch $(REVC)/patch.json --out $(REVC)/eco.png
 	convert $(REVC)/eco.png -strip -resize 700x -colors 64 PNG8:$@
+
+# Pictures of revision D's spare cells by kind and of revision D1's fix on them
+doc/dsrc_revd_spares.png: $(REVD)/route.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py spares $(REVD)/route.def --out $(REVD)/spares.png
+	convert $(REVD)/spares.png -strip -resize 900x -colors 64 PNG8:$@
+
+doc/dsrc_revd1_fix.png: $(REVD1)/route.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py fix $(REVD1)/route.def --gates $(REVD1)/fix_gates.txt --out $(REVD1)/fix.png
+	convert $(REVD1)/fix.png -strip -resize 900x -colors 64 PNG8:$@
+
+doc/dsrc_revd1_fix_zoom.png: $(REVD1)/route.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py fix $(REVD1)/route.def --gates $(REVD1)/fix_gates.txt --window auto \
+	    --out $(REVD1)/fix_zoom.png
+	convert $(REVD1)/fix_zoom.png -strip -resize 900x -colors 64 PNG8:$@
 
 ci:
 	scripts/ci.sh
