@@ -148,9 +148,13 @@ revd1_bench=(
 )
 start_lane bench-revd1 "${revd1_bench[@]}"
 
-# Hand-off views, the grade comparison and the mask cases, once all six layouts are routed
+# Mask list cases on revision A's GDS, which the layout lane streams first, once the grade lane has ended
+wait_lanes grade
+start_lane masks "mask list on a moved base shape, a moved wire and moved and added TopMetal2 shapes|$run mask-diff-cases"
+
+# Hand-off views and the grade comparison, once all six layouts are routed
 # Each view is written by a session of 4 threads, so 3 jobs keep the lane at 12 threads.
-wait_lanes layout grade
+wait_lanes layout
 handoff=(
     "speed grade's outline, pins and memories against revision A's|$run compare-160"
     "grade comparison with a moved pin, a pin on another layer, a narrower die and a moved memory|$run test-compare-160"
@@ -158,7 +162,6 @@ handoff=(
     "view check on bad views|$run test-check-views"
 )
 start_lane handoff "${handoff[@]}"
-start_lane masks "mask list on a moved base shape, a moved wire and moved and added TopMetal2 shapes|$run mask-diff-cases"
 wait_lanes bench bench-revc bench-revd1 handoff masks
 
 # Print each lane's log
