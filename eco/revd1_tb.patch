@@ -93,7 +93,7 @@ Applied to revision C's patched testbench, after eco/tb.patch.
 +     - A start wins over a clamp event in its cycle
 +     - None. It is a listed miss, because no clamp event reaches the cycle of a start.
 +
-+``bad_start_late`` and ``bad_start_in_clear_cycle`` change nothing at the ports, so sign-off's bench, which runs without the internal checks, does not catch them. The extra bench of ``signoff/dsrc_revd1.toml`` runs ``start_clears`` with the internal checks.
++``bad_start_late`` and ``bad_start_in_clear_cycle`` change nothing at the ports, so sign-off's bench, which runs without the internal checks, does not catch them. The start check needs the loader's hierarchy, so ``make bench-revd1`` runs it and sign-off's extra bench does not.
 diff -ruN a/tb/bench_cases.svh b/tb/bench_cases.svh
 --- a/tb/bench_cases.svh
 +++ b/tb/bench_cases.svh

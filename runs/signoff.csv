@@ -66,3 +66,19 @@ dsrc_revc,setup_slack_ns,0.761929
 dsrc_revc,synth_cells,33430
 dsrc_revc,timed_endpoints,36927
 dsrc_revc,wire_length_um,2.69331e+06
+dsrc_revd,bench_out_bits_per_kcycle,969
+dsrc_revd,bench_workload_end_ns,1.68922e+06
+dsrc_revd,bench_workload_start_ns,1.22846e+06
+dsrc_revd,cell_area_um2,827421
+dsrc_revd,core_area_um2,2.95929e+06
+dsrc_revd,die_area_um2,3.01816e+06
+dsrc_revd,excepted_endpoints,774
+dsrc_revd,exceptions,13
+dsrc_revd,hold_slack_ns,0.031825
+dsrc_revd,max_delays_ns,7.272
+dsrc_revd,period_ns,7.272
+dsrc_revd,power_mw,24.2937
+dsrc_revd,setup_slack_ns,0.759761
+dsrc_revd,synth_cells,33430
+dsrc_revd,timed_endpoints,36927
+dsrc_revd,wire_length_um,2.69987e+06

@@ -59,12 +59,14 @@ figure = "hold_slack_ns"
 min = 0.031
 
 # Internal checks, on the patched testbench
+# The start check of run start_clears needs the loader's hierarchy, which the mutants' flattened RTL lacks, so the
+# extra bench runs the reset run as revision C's does, and make bench-revd1 runs the start check.
 
 [[extra_bench]]
 top = "tb_dsrc"
 files = ["build/flow/revd1/tb/tb_dsrc.sv", "build/flow/revd1/tb/bench_internal.sv"]
 inc = ["build/flow/revd1/tb"]
-plusargs = ["+test=resets +seed=7", "+test=start_clears +seed=17"]
+plusargs = ["+test=resets +seed=7"]
 
 # Chip feed points
 
