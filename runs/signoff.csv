@@ -82,3 +82,19 @@ dsrc_revd,setup_slack_ns,0.759761
 dsrc_revd,synth_cells,33430
 dsrc_revd,timed_endpoints,36927
 dsrc_revd,wire_length_um,2.69987e+06
+dsrc_revd1,bench_out_bits_per_kcycle,969
+dsrc_revd1,bench_workload_end_ns,1.68922e+06
+dsrc_revd1,bench_workload_start_ns,1.22846e+06
+dsrc_revd1,cell_area_um2,827421
+dsrc_revd1,core_area_um2,2.95929e+06
+dsrc_revd1,die_area_um2,3.01816e+06
+dsrc_revd1,excepted_endpoints,774
+dsrc_revd1,exceptions,13
+dsrc_revd1,hold_slack_ns,0.031826
+dsrc_revd1,max_delays_ns,7.272
+dsrc_revd1,period_ns,7.272
+dsrc_revd1,power_mw,24.2953
+dsrc_revd1,setup_slack_ns,0.759733
+dsrc_revd1,synth_cells,33513
+dsrc_revd1,timed_endpoints,36927
+dsrc_revd1,wire_length_um,2.70182e+06
