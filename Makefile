@@ -695,7 +695,7 @@ feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc
 # The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones. The layouts
 # are make's prerequisites, so no flow run overlaps a sign-off run, and the own checks run once every sign-off run
 # has ended. Sign-off runs go side by side, as many as SIGNOFF_JOBS, each with its own output folder and log and
-# SIGNOFF_CORES cores. A run peaked at 14.1 GiB (runs.rst, section Sign-off resources), so the default takes
+# SIGNOFF_CORES cores. A run peaked at 15.3 GiB (runs.rst, section Sign-off resources), so the default takes
 # 16 GiB a run and keeps 4 GiB for the rest of the machine: two runs side by side on 48 GiB and 15 cores.
 SIGNOFF_CONFIGS := dsrc dsrc_revc dsrc_revd dsrc_revd1 dsrc_revb dsrc_160
 SIGNOFF_PEAK_GIB ?= 16

@@ -248,7 +248,7 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - high
      - The budget is 0.6 ns of wire for each spare in series, with both wires counted and each gate's delay on top. The plan names the second-nearest flop and multiplexer as unbounded and the 390 um start wire as over the pitch, timed by the flow.
      - ``make revd1`` (``route.fix_paths.rpt``), sign-off's slack and electrical checks on revision D1
-     - Worst setup slack through the fix's pins +2.72 ns at the slow corner (run revd1-10). Sign-off's slack and slew on revision D1 in run signoff-revd1-1.
+     - Worst setup slack through the fix's pins +2.72 ns at the slow corner (run revd1-10). Run signoff-revd1-1 passed slack (worst +0.760 ns over the design) and all 19 electrical items, slews included.
    * - 40
      - The mask goal is missed with nothing failing: the fix changes Metal4, Metal5, Via3 and Via4, tapped nets that lay on Metal1 to Metal3 were rerouted onto Metal4, and the router moved untouched nets. The fallback was taken without trying every untouched net held and all of Metal4 and Metal5 blocked.
      - high
@@ -272,19 +272,19 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - medium
      - Revision D gets a goal of at most 836 added cells, revision D1 keeps ``clock_tree``, the masks come from the GDS XOR, and the plan says that the spare flops held in reset are constants to the proof.
      - Sign-off's ``frozen``, ``goals``, ``equiv`` and ``constrained`` on both levels
-     - ``frozen`` passes on revision D (signoff-revd-1) and revision D1 (with ``clock_tree``). ``equiv`` passes on revision D.
+     - ``frozen`` passes on revision D (signoff-revd-2, 0 moved, 0 resized, 722 added by sign-off's count) and revision D1 (signoff-revd1-1, with ``clock_tree``, 0 added). ``equiv`` and ``constrained`` pass on both. Changing D1's held layers to include Metal4 made ``frozen`` fail on 8 nets, so the layer item does compare.
    * - 44
      - Hold at the fast corner can still be lost: the moved pins lighten their old nets, so other sinks get faster, and rerouted nets change their delays, while the goal over the whole design can hide a local drop.
      - medium
      - The fix script reports hold through every fix pin at the fast corner in both modes, and the sign-off goal holds 31 ps over the whole design.
      - ``make revd1`` (``route.fix_paths.rpt``), sign-off's hold on revision D1
-     - Worst hold through the fix's pins +0.370 ns at the fast corner. The whole design's hold in run signoff-revd1-1.
+     - Worst hold through the fix's pins +0.370 ns at the fast corner. The whole design's hold is +0.0318 ns at the fast corner in run signoff-revd1-1, as in revision D.
    * - 45
      - The antenna rule is incomplete: a cure by metal alone is a jump to a higher layer, which adds a mask, a spare diode can be 300 um away, and new branches change the ratios of the tapped nets' gates.
      - medium
      - The plan says that a jump adds its layer's mask and that a diode joins below the failing wire. Sign-off's antenna check covers every net.
      - Sign-off's ``antenna`` on revision D1
-     - The fix script's antenna check finds 0 violations. Sign-off's in run signoff-revd1-1.
+     - The fix script's antenna check finds 0 violations, sign-off's ``antenna`` passes in run signoff-revd1-1, and the stricter deck finds 0 markers in both GDS files (run antenna-4).
    * - 46
      - A spare flop cannot move to its clock leaf, so a far leaf (the ``clk_ring`` leaves with room lie about 650 um from the ring node) puts a long wire on the clock and breaks the 150 ps clock slew limit, and its reset must be the one behind the test-mode bypass.
      - low

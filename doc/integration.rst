@@ -3,7 +3,7 @@ Gloxinia-DSRC integration notes
 
 Gloxinia-DSRC is a flat hard block in IHP SG13G2 that converts eight DSD streams between the 44.1 kHz and 48 kHz families. In the chip it is placed between the serial input port on its west side and the DAC-side output port on its east side, with the host audio interface to the north. Its behaviour at the ports and registers is given in Gloxinia-DSRC interface, and how it is built is given in Gloxinia-DSRC specification.
 
-Three revisions ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps. Revision C (``dsrc_revc``) has revision B's outline, pins, SRAMs and grid, and adds a sticky overload flag for each channel, read at ring address 0x06 (section Revision C).
+Five revisions and a speed grade ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps. Revision C (``dsrc_revc``) has revision B's outline, pins, SRAMs and grid, and adds a sticky overload flag for each channel, read at ring address 0x06 (section Revision C). Revision D (``dsrc_revd``) is revision C with spare cells, for the next stepping's base masks, and revision D1 (``dsrc_revd1``) is its first metal stepping (section Revisions D and D1).
 
 Note that the cell is named ``dsrc`` in every revision, in the DEF, the GDS, the LEF and the Liberty. Only the file names and Liberty library names of revisions B and C carry ``dsrc_revb`` and ``dsrc_revc``. A chip can therefore hold one revision but not two.
 
@@ -139,6 +139,32 @@ For the chip, revision C changes nothing at the boundary. The pins, the outline,
 
 .. image:: dsrc_revc_eco.png
    :alt: Revision C's added cells (red, new flops yellow) and removed cells (blue) over its layout
+
+Revisions D and D1
+------------------
+
+Revision D (``dsrc_revd``) is revision C with 836 spare cells, and it is the revision for the base masks of the chip's next stepping. Revision D1 (``dsrc_revd1``) is its first metal stepping. Both have revision B's outline and revision C's pins, pin order, SRAMs, supply pins and grid, so their views replace revision C's in the chip with no change at the boundary. ``make compare-revd`` and ``make compare-revd1`` find the outline, all 116 pins and the 14 SRAMs equal to the level each is made from, and their pin order views equal revision C's apart from the title line. Their feed points are revision C's.
+
+Spare inventory. The spares stand in 38 clusters of 22 cells, placed in the fill so that every standard cell lies within 280 um of a cluster's centre and within 300 um of a spare of every kind (``make spare-report-revd``). Each cluster holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_2``, ``nand2_2``, ``nor2_2``, ``nand3_1``, ``nor3_2``, ``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_1``, ``xor2_1``, ``mux2_2`` and ``sdfrbp_1``, five ``tielo``, one ``tiehi`` and two ``antennanp`` diodes. That is 532 gates and flops, 1.25% of revision C's 42,663 standard cells, and 836 cells in all. Thirteen clusters serve the resampler, eight the noise shaper, seven each the FIR and the CIC, and three the input, the ring and the rest. The list of every spare with its place is ``build/flow/revd/spare_cells.txt``, and ``doc/dsrc_revd_spares.png`` shows them by kind.
+
+Every spare input is tied low, the flop's clock and reset included, so an unused flop sits in reset. The spares are outside the scan chains and their faults are not tested. The chains, their lengths and the scan ports are revision C's.
+
+What a metal fix can change. A fix in a metal stepping may reconnect the pins of existing cells and spares and route new wires, on metal and via masks only. It cannot add, move or resize a cell, add a diode, or change a well, an implant, the poly or the contacts. Within a cluster's reach it can build a few gates of logic and one register. A fix that needs more gates of one kind than a cluster holds, or a second flop, reaches the next cluster, about twice as far, and its timing must be checked as such. A fix that uses the flop needs a clock leaf with room near its cluster. A change in the ports, the outline, the SRAMs or the grid is not possible in a metal stepping.
+
+Revision D1. A start of the converter clears ``STATUS.overload`` and every ``OVERLOAD`` bit, and ``REVISION`` reads 0x02 (Gloxinia-DSRC interface, section Flags at a start in revision D1). The fix uses 8 spares of two clusters, by the loader and by the ring node, and changes 30 nets, 25 of which it connects and 5 of which the router moved to make way (``doc/dsrc_revd1_fix.png``). It adds, moves and resizes no cell. The chip tells revision D1 from revision D and C by ``REVISION``: 0x02 in revision D1, 0x01 in revisions C and D. Revisions C and D have the same function and cannot be told apart at the ports.
+
+.. list-table:: Masks of revision D1 against revision D (``make mask-diff-revd1``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Revision D1
+   * - Changed, the mask order of the stepping
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - Unchanged
+     - Activ, GatPoly, Cont, pSD, NWell and every other base layer, TopVia1, TopMetal1
+
+The fix was meant to change Metal1 to Metal3 and Via1 to Via2 only. The router took three of the loader's nets and one of the ring's onto Metal4 and Metal5 and moved four other nets there, so nine masks change (Gloxinia-DSRC specification, section Revisions D and D1). The hand-off views of revision D1 replace those of revision D in the chip as a set.
 
 Speed grade 160 MHz
 -------------------
@@ -581,9 +607,9 @@ The four sets of views are built, and the view check passes on each with 8 of 8 
 What was run
 ------------
 
-The three revisions went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all three passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``).
+The five revisions and the speed grade went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``). Revision D's run signoff-revd-1 passed every check but ``record``, and signoff-revd-2 recorded its row and passed. Revision D1's first run stopped on its bench configuration, and signoff-revd1-1 recorded its row and passed (``runs/revd_first.rst``).
 
-.. list-table:: Sign-off of the three revisions and the speed grade
+.. list-table:: Sign-off of the five revisions and the speed grade
    :header-rows: 1
 
    * - Figure
@@ -591,8 +617,12 @@ The three revisions went through the whole sign-off on their GDS with the same l
      - Revision B (signoff-revb-2)
      - Revision C (signoff-revc-2)
      - Speed grade (signoff-160-2)
+     - Revision D (signoff-revd-2)
+     - Revision D1 (signoff-revd1-1)
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
@@ -601,12 +631,18 @@ The three revisions went through the whole sign-off on their GDS with the same l
      - +0.779 ns
      - +0.762 ns (recovery, setup alone +0.981 ns)
      - +0.309 ns at 6.25 ns (setup, recovery +0.920 ns)
+     - +0.760 ns
+     - +0.760 ns
    * - Hold slack, fast corner
      - +0.031 ns
      - +0.031 ns
      - +0.032 ns
      - +0.059 ns
+     - +0.032 ns
+     - +0.032 ns
    * - DRC, LVS, antennas
+     - 0 markers, clean, 0 faults
+     - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
@@ -616,18 +652,24 @@ The three revisions went through the whole sign-off on their GDS with the same l
      - 0.089% on ``VDD``
      - 0.089% on ``VDD``
      - 0.059% on ``VSS``
+     - 0.089% on ``VDD``
+     - 0.089% on ``VDD``
    * - Power on the workload
      - 24.18 mW
      - 24.18 mW
      - 24.29 mW
      - 26.46 mW at 6.25 ns
+     - 24.29 mW
+     - 24.30 mW
    * - Standard cells moved against the revision before
      -
      - 0
      - 0, with 168 added and 86 removed
      - its own placement, in revision A's outline and pins
+     - 0, with 836 spares added
+     - 0, none added, 30 nets rerouted
 
-The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, and for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL).
+The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL), and for revisions D and D1 ``make compare-revd`` and ``compare-revd1``, ``make equiv-revd`` (revision D's netlist proved equal to revision C's patched RTL) and ``make equiv-revd1`` (revision D1's proved equal to its patched RTL), ``make spare-report-revd``, ``make mask-diff-revd1``, ``make xcheck-revd1``, and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-revd`` and ``-revd1`` forms.
 
 The following were not run on any revision or on the speed grade:
 

@@ -242,3 +242,114 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - routed DEFs of A, B and C as in release 1.1, of the grade as in 160-1, byte for byte
+   * - antenna-4
+     - 1bb77aa and a474fcb layouts
+     - stricter antenna deck on the GDS of revisions D and D1
+     - -
+     - -
+     - -
+     - -
+     - 0 markers
+     - -
+   * - m-dsrc, m-revc (section Sign-off resources)
+     - 24aed90 layouts, signoff 1.6d
+     - whole sign-off of revisions A and C side by side at 7 cores each, both PASS
+     - +0.779 (A), +0.762 (C)
+     - 0
+     - +0.0313 (A), +0.0316 (C), fast
+     - -
+     - 0
+     - 3,038 s and 13.3 GiB (A), 2,913 s and 14.1 GiB (C)
+   * - revd-1 (``revd_first.rst``)
+     - 1bb77aa
+     - 836 spares in 38 clusters in revision C's fill, tie nets routed
+     - +0.837 flow
+     - 0
+     - +0.053 fast, flow
+     - -
+     - 0
+     - 0 cells of revision C moved, largest spread 25.4 um, 291 um to the farthest spare kind
+   * - revd1-1 to revd1-9 (``revd_first.rst``)
+     - a474fcb and before
+     - attempts at a fix on Metal1 to Metal3 alone
+     - -
+     - -
+     - -
+     - -
+     - 0 (revd1-2 on)
+     - 9 masks in every run that routed without moving hundreds of nets
+   * - revd1-10 (``revd_first.rst``)
+     - a474fcb
+     - 8 spares reconnected, 25 nets routed and 5 moved, no cell added, moved or resized
+     - +2.72 through the fix
+     - 0
+     - +0.370 fast through the fix
+     - -
+     - 0
+     - masks Metal1 to Metal5 and Via1 to Via4 changed
+   * - signoff-revd-1, signoff-revd-2 (``revd_first.rst``)
+     - 1bb77aa layout
+     - whole sign-off of revision D; -1 failed only ``record``, -2 with ``--record`` PASS
+     - +0.760
+     - 0
+     - +0.0318 fast
+     - -
+     - 0
+     - 24.29 mW, drop 0.089%, 306 nets rerouted, peak 15.3 GiB
+   * - signoff-revd1-1 (``revd_first.rst``)
+     - a474fcb layout, 12e15c8 testbench
+     - whole sign-off of revision D1 with ``--record``, PASS (an earlier run stopped on 13 bench runs, over sign-off's 12)
+     - +0.760
+     - 0
+     - +0.0318 fast
+     - -
+     - 0
+     - 24.30 mW, drop 0.089%, 30 nets rerouted, 0 cells added
+
+Sign-off resources
+------------------
+
+Each sign-off run's wall time, CPU time and peak memory are measured by ``scripts/measure_run.py``, which sums
+the resident memory of the run and every process below it every 2 s, so shared pages count more than once and
+the peak is an upper bound. ``make signoff`` measures every run into ``build/measure/``.
+
+.. list-table:: Measured sign-off runs on the machine of 15 cores and 48 GiB
+   :header-rows: 1
+   :widths: 22 22 14 14 14 14
+
+   * - Run
+     - Beside it
+     - Cores given
+     - Wall time
+     - Mean cores used
+     - Peak memory
+   * - m-dsrc (revision A)
+     - m-revc
+     - 7
+     - 3,038 s
+     - 5.45
+     - 13.3 GiB
+   * - m-revc (revision C)
+     - m-dsrc
+     - 7
+     - 2,913 s
+     - 4.66
+     - 14.1 GiB
+   * - signoff-revd-1 (revision D)
+     - up to three other sign-off runs
+     - 5
+     - 3,301 s
+     - 3.45
+     - 13.7 GiB
+   * - signoff-revd-2 (revision D)
+     - revision D1's runs, CI and two antenna decks
+     - 7
+     - 2,674 s
+     - 4.77
+     - 15.3 GiB
+   * - signoff-revd1-1 (revision D1)
+     - nothing but document work
+     - 14
+     - 2,205 s
+     - 5.57
+     - 14.2 GiB
