@@ -559,7 +559,7 @@ The parts of each set add up to the total. The activity comes from a simulation 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions and the speed grade into ``build/handoff/dsrc``, ``build/handoff/dsrc_revb``, ``build/handoff/dsrc_revc`` and ``build/handoff/dsrc_160``. ``make handoff-views``, ``make handoff-revb``, ``make handoff-revc`` and ``make handoff-160`` build one set each. Each view is made from the revision's final routed layout, the one that sign-off checked, and ``NAME`` below is ``dsrc``, ``dsrc_revb``, ``dsrc_revc`` or ``dsrc_160``. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
+``make handoff`` builds the views of the five revisions and the speed grade into ``build/handoff/NAME``, where ``NAME`` is ``dsrc``, ``dsrc_revb``, ``dsrc_revc``, ``dsrc_160``, ``dsrc_revd`` or ``dsrc_revd1``. ``make handoff-views``, ``make handoff-revb``, ``handoff-revc``, ``handoff-160``, ``handoff-revd`` and ``handoff-revd1`` build one set each. Each view is made from the revision's final routed layout, the one that sign-off checked. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -601,7 +601,7 @@ Note these points when you use them:
 * In the SDC files each port delay names, as its reference pin, the clock pin of the register nearest the mean clock arrival at the slow corner. They need nothing beyond standard SDC.
 * No scan description is handed off (section Scan).
 
-The four sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in the revisions and 2.03 ps in the speed grade.
+The six sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in revisions A to C, 1.86 ps in revisions D and D1 and 2.03 ps in the speed grade.
 
 
 What was run
