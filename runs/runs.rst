@@ -305,6 +305,15 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - 24.30 mW, drop 0.089%, 30 nets rerouted, 0 cells added
+   * - release-5, release 1.3 (``release_1_3.rst``)
+     - 72a0e92, clean clone
+     - make signoff with the release bars on the five revisions and the speed grade, two side by side, and make handoff, PASS
+     - +0.779 (A, B), +0.762 (C), +0.760 (D, D1), +0.309 at 6.25 ns (grade)
+     - 0
+     - +0.0313 (A, B), +0.0316 (C), +0.0318 (D, D1), +0.0587 (grade), fast
+     - -
+     - 0
+     - routed DEFs of A, B, C and the grade as in release 1.2, of D and D1 as in revd-1 and revd1-10
 
 Sign-off resources
 ------------------
