@@ -16,7 +16,11 @@ followed, and no run of ``make signoff`` without the release bars was made in th
 would not have ended within the session. The release bars leave the kit's extra DRC rules out for a design of
 over 10,000 cells and count no extra bench. The runs without the release bars on the same layouts, which ran the
 extra rules and the extra benches, are m-dsrc and m-revc (revisions A and C), signoff-revd-2 and signoff-revd1-1
-in the project's checkout, and for revision B and the speed grade those of earlier releases.
+in the project's checkout. For revision B and the speed grade they were run in the clone after release-5, two
+side by side at 7 cores, and passed: ``dsrc_revb`` SIGNOFF PASS with 32 checks in 3,607 s (peak 13.8 GiB),
+``dsrc_160`` SIGNOFF PASS with 32 checks in 3,172 s (peak 14.5 GiB), both with the extra DRC rules and mutants
+28 of 30 and 20 of 20. So every configuration has passed sign-off without the release bars on the released
+layouts with signoff 1.6d too.
 
 ``make signoff`` took 5,912 s: 9 min 33 s of builds and views, 79 min 40 s for the six runs two at a time, and
 9 min 19 s of own checks. ``make handoff`` afterwards took 34 s (nothing left to build). The whole run took

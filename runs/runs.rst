@@ -362,3 +362,9 @@ the peak is an upper bound. ``make signoff`` measures every run into ``build/mea
      - 2,205 s
      - 5.57
      - 14.2 GiB
+   * - plain runs of ``dsrc_revb`` and ``dsrc_160`` in the clone of release-5
+     - each other
+     - 7
+     - 3,607 s and 3,172 s
+     - 4.92 and 5.83
+     - 13.8 and 14.5 GiB
