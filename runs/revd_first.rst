@@ -83,15 +83,106 @@ In run revd1-10 the changed nets ``d1_overload_clear``, ``d1_overload_keep``, ``
 ``u_ring._0245_`` have wires on Metal4 or Metal5, and the router moved ``eco_net_19``, ``net10523``,
 ``u_loader._0172_`` and ``u_loader.transfer_state[1]`` there to make way. The first three belong to the
 loader, whose start term runs 390 um from its ``nor4_1`` at x = 1027 um to the loader's cluster at x = 638 um.
-Why the router prefers Metal4 and Metal5 for these nets was not analysed further than their names and lengths.
 The ring's nets stay on Metal1 to Metal3. The goal of five masks is therefore missed, and the smallest mask
-set reached is nine.
+set reached is nine. The miss stands in ``signoff/pending`` under ``revd1_masks``.
 
 ::
 
     Fix paths: func_slow  max 11 pins, worst slack 2.724 ns at u_loader.rc_overload_channel[3]$_DFF_PP0_/D
     Fix paths: func_fast  min 11 pins, worst slack 0.370 ns at u_ring.ring_out_data[0]$_DFF_PP0_/D
     Antenna faults: 0
+
+Why the fix reaches Metal4 and Metal5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loader's three changed nets go up because Metal3, the only horizontal layer that their guides allow above
+Metal1, has no free track along their way. They run between the loader's gates at x = 565 to 605 um and
+cluster 37 at x = 638 um, and revision D's own wires already fill that area.
+In the 78 gcells around the loader's Metal4 and Metal5 wire, revision D's wires use 74% of the Metal3 tracks
+and 70% of the Metal2 tracks, which leaves about 4 free tracks in a 7.2 um gcell. Eight gcells have no free
+Metal3 track at all. The fix's global route, held to Metal1 to Metal3, still found room in every gcell and put
+its guides there (Metal2 165, Metal1 87 and Metal3 114 guide boxes, from the fix's log). The stored usage of the
+same gcells reads lower than the wires do (64% of Metal3), and it counts capacity gcell by gcell. A detailed
+route needs a track that stays free over the whole run. The loader's changed nets have five Metal5 runs of 9.6 to
+33.1 um. For three of them none of the 35 Metal3 tracks within one gcell is free over the run's length, and for
+the other two 2 and 4 are. The router therefore took the next horizontal layer, Metal5, with Metal4 to reach it. It shoved
+``eco_net_19``, ``u_loader.transfer_state[1]`` and ``u_loader._0172_`` along Metal5 and ``net10523`` onto Metal4
+to make room.
+
+Pin access is not the cause. Each input pin of the used spares has 16 to 26 access points from ``pin_access``,
+each with a via up, and 4 to 6 of them on a Metal2 track. At cluster 37 all of those are free in revision D. A
+Metal2 stub from the pin runs 6.8 um (``or2``, ``nor2``) or 18.6 um (``inv``) before it meets another net, and
+each stub crosses a free Metal3 track. At cluster 06 the only blocked pin is the ``nor3``'s C pin, where the tie
+net ``spare_c06_lo_4`` covers all five Metal2 points. Its net, ``u_ring._0039_``, still stayed on Metal1 to
+Metal3. The fill next to the spares holds only the Metal1 rails, which do not reach Metal2.
+
+The ring's ``u_ring._0245_`` is not explained by congestion. Its 39.9 um of Metal4 runs north and south at
+x = 608 um, where revision D uses 42% of the Metal2 tracks and 9 of the 31 nearby Metal2 tracks are free over
+that length. The router's own help says that the nets it routes first take their layers by slack while timing
+is loaded, and keep to their guides' layers without it. The fix is routed that way with timing loaded, so this
+may be the cause for ``u_ring._0245_``. It was not tried, since the fix was not run again.
+
+.. list-table:: Track use in revision D where the fix went up (``python3 scripts/fix_window_usage.py``, 9 s)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - Loader corridor, tracks used by revision D's wires
+     - 69.9%
+     - 74.0%
+     - 64.9%
+     - 52.1%
+   * - Loader corridor, free tracks per gcell (of 15 or 17)
+     - 4.1
+     - 4.3
+     - 4.7
+     - 7.5
+   * - Loader corridor, gcells with no free track (of 78)
+     - 10
+     - 8
+     - 8
+     - 1
+   * - Loader corridor, usage stored by the global route
+     - 55.4%
+     - 64.2%
+     - 55.3%
+     - 59.2%
+   * - Ring corridor, tracks used by revision D's wires (27 gcells)
+     - 41.7%
+     - 32.9%
+     - 20.7%
+     - 9.1%
+   * - Whole fix window, tracks used (75 by 35 gcells)
+     - 15.2%
+     - 21.5%
+     - 11.0%
+     - 14.4%
+
+The window is the changed nets' wires with two gcells of margin, x = 518 to 1058 um and y = 1051 to 1303 um. Its
+average is low because the ring's region east of x = 690 um holds few wires. A corridor is the gcells within one
+gcell of a group's Metal4 and Metal5 wire. A track counts as used in a gcell where a wire, via or supply shape of
+another net lies on it or within spacing of it. The 25 nets that the fix rips up first are left out. The stored
+usage is the gcell grid in revision D's database, as its last global route saved it, with the raw track count as
+capacity. The script writes its tables to ``build/revd1_cause/``, by gcell (``window_gcells.csv``), by guide
+(``guide_paths.csv``), by Metal4 or Metal5 run (``high_runs.csv``) and by pin (``pin_escape.csv``). The script
+stops if a Metal2 or Metal3 wire that the fix drew lies on a track that it reads as taken. Of the 214 such wires,
+211 lie on tracks read as free and 3 on tracks that a moved net cleared, so the reading agrees with the router.
+
+The list of moved nets above needs one correction. Of the five nets that the fix moved, only ``net10523`` is new on Metal4
+(26.9 um). ``eco_net_19`` gains 7.2 um of Metal5, and ``u_loader.transfer_state[1]``, ``u_loader._0172_`` and
+``u_loader._0207_`` already had Metal4 and Metal5 wire in revision D, which is only shifted.
+
+Not checked:
+
+* The access points of the output pins, which are open in revision D, so ``pin_access`` gave them none.
+* The router's choice between a jogging Metal2 and Metal3 route and the Metal5 one. The figures show that no
+  straight Metal3 track was free, not what a route with many jogs would have cost.
+* A fix route without timing, or with the loader's changed nets held to Metal3 by blockages over Metal4 and
+  Metal5 (runs revd1-8 and revd1-9 tried the latter and moved other nets).
 
 Masks (``make mask-diff-revd1``, 116 s)
 ---------------------------------------
@@ -196,9 +287,78 @@ passed 31 checks.
                      SIGNOFF PASS dsrc_revd1: 31 passed; not applicable: levels, faults, record
                      cells_added 0, cells_moved 0, cells_resized 0, nets_rerouted 30
 
-Sign-off counts 722 added cells in revision D, where the layout script placed 836 spares. The difference, 114, is
-the number of diodes and tie-high cells together (76 and 38), but which cells sign-off leaves out of that figure
-was not checked. The goal of at most 836 holds either way.
+What sign-off's added-cell count holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check gives ``cells_added`` 722 for revision D, where 836 spares were placed. Its help
+(``signoff help logic``, section frozen) names the figure but does not say what it leaves out, and the figure
+has no note in ``build/signoff/dsrc_revd/report.json``. The only note of the check is ``clock_tree:
+frozen.except allows 38 changes``, which covers the spare flops. The count was therefore matched against the
+layouts with ``python3 scripts/added_cell_kinds.py`` (6 s), which lists every cell without fill that one DEF has
+and the other lacks, by kind.
+
+.. list-table:: Cells of revision D that revision C lacks (``python3 scripts/added_cell_kinds.py``)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Kind
+     - Cells
+     - In ``cells_added``
+   * - Gates and the buffer, 11 kinds of 38 each, and ``inv_2`` (76)
+     - 494
+     - yes
+   * - ``sdfrbp_1`` spare flops
+     - 38
+     - yes
+   * - ``tielo`` driving the 190 tie nets
+     - 190
+     - yes
+   * - ``antennanp`` diodes
+     - 76
+     - no
+   * - ``tiehi``, with no connected pin
+     - 38
+     - no
+   * - All
+     - 836
+     - 722
+
+The guess of the record holds in number, 76 diodes and 38 tie-high cells, but not as a rule about ties. The
+other layouts that sign-off compared show both halves. Going from the release to the speed grade, 6,141 cells were
+added, 318 ``tiehi`` and 908 ``tielo`` among them, and sign-off counts 6,141, so tie cells count. Of the 5,994
+cells removed, 2 are ``antennanp`` diodes, and sign-off counts 5,992, so diodes do not. Revision C's 168 added
+cells, 7 buffers, 9 inverters and 27 flops among them, match its figure exactly. The 38 spare ``tiehi`` cells are
+the only added cells in any of these layouts with no pin on a net, since their outputs were left open for a later
+fix. That they are dropped for this reason is inferred from the counts, not from sign-off's help. The goal of at
+most 836 added cells holds either way.
+
+.. list-table:: Sign-off's figures against the layouts
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Layouts (report)
+     - Cells in the DEFs
+     - ``cells_added`` or ``cells_removed``
+     - Left out
+   * - C to D added (signoff-revd-2)
+     - 836
+     - 722
+     - 76 diodes, 38 open ``tiehi``
+   * - B to C added (signoff-revc-2)
+     - 168
+     - 168
+     - none
+   * - Release to speed grade added (dsrc_160)
+     - 6,141
+     - 6,141
+     - none
+   * - Release to speed grade removed (dsrc_160)
+     - 5,994
+     - 5,992
+     - 2 diodes
+
+Not checked: whether a spare ``tiehi`` joined to a net by a later fix would then count as added. Revision D1's
+figure is 0, because it adds no cell.
 
 .. list-table:: Revisions C, D and D1
    :header-rows: 1
