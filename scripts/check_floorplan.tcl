@@ -38,8 +38,9 @@ proc um {value} {
 }
 
 # Check utilization at the floorplan, before placement adds buffers
-# The tolerance is one point, because the core is a whole number of rows and sites.
-if {$revision eq "A"} {
+# The tolerance is one point, because the core is a whole number of rows and sites. The compact derivative's
+# target is a floor, and its spares, which placement adds, count with the floorplan's cells.
+if {$revision in {A compact}} {
     set area 0.0
     set file [open $::env(FLOW_FLOORPLAN)]
     set inside 0
@@ -53,9 +54,22 @@ if {$revision eq "A"} {
     }
     close $file
     set core [$block getCoreArea]
-    set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-    verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
-        [format "%.2f%% at the floorplan, target %.0f%% within one point" $utilization [expr {100.0 * $target_utilization}]]
+    if {$revision eq "compact"} {
+        set spare_area 0.0
+        foreach inst [$block getInsts] {
+            if {![string match spare_c* [$inst getName]]} continue
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        set utilization [expr {100.0 * ($area + $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
+        verdict utilization [expr {$utilization >= 100.0 * $target_utilization}] \
+            [format "%.2f%% at the floorplan with %.0f um2 of spares, at least %.0f%%" $utilization $spare_area \
+            [expr {100.0 * $target_utilization}]]
+    } else {
+        set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+        verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
+            [format "%.2f%% at the floorplan, target %.0f%% within one point" $utilization [expr {100.0 * $target_utilization}]]
+    }
 } else {
     not_applicable utilization "revision B keeps revision A's cells on a smaller core"
 }
@@ -64,7 +78,7 @@ if {$revision eq "A"} {
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {$revision eq "A"} {
+if {$revision in {A compact}} {
     verdict aspect [expr {abs($width / $height - $outline_aspect) <= 0.001}] \
         [format "die %.2f x %.2f um, ratio %.4f" $width $height [expr {$width / $height}]]
 } else {
@@ -80,13 +94,16 @@ if {$revision eq "A"} {
     }]
     verdict north_band [expr {![llength $intruders]}] \
         [format "%d instances above y = %.2f um %s" [llength $intruders] [um $band] [lrange $intruders 0 4]]
+} elseif {$revision eq "compact"} {
+    not_applicable north_band "the compact derivative keeps no north band"
 } else {
     not_applicable north_band "revision B has no north band"
 }
 
 # Check pin sides, and the side pins' height
-# Revision A's limit is 0.72 of its height, so that the same pins lie in the southern 80% of revision B's edge.
-set side_top [expr {($revision eq "A" ? $side_pin_limit : 0.8) * [$die dy]}]
+# Revision A's limit is 0.72 of its height, so that the same pins lie in the southern 80% of revision B's edge. The
+# compact derivative's is 0.8 of its own.
+set side_top [expr {($revision in {A compact} ? $side_pin_limit : 0.8) * [$die dy]}]
 set misplaced {}
 set high {}
 set layers {}
@@ -155,29 +172,35 @@ proc clock_port {inst} {
     return ""
 }
 
-# Follow a net through buffers and hold delay cells to the next scan flop, or else to a scan output
+# Follow a net through buffers, inverters and hold delay cells to the next scan flop, or else to a scan output
+# Repair may put an inverter pair on a chain, so inverters are followed and their number must be even.
 proc next_flop {net} {
     global scan_family
-    set queue [list $net]
+    set queue [list [list $net 0]]
     set port ""
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { set port [$bterm getName] }
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                set port [list port [$bterm getName] $inverted]
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
-            if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
+            if {[string match $scan_family $cell] && [[$iterm getMTerm] getName] eq "SCD"} {
+                return [list flop $inst $inverted]
+            }
             if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
-                lappend queue [[$inst findITerm X] getNet]
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* $cell]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }
-    if {$port ne ""} { return [list port $port] }
-    return {}
+    return $port
 }
 
 set lengths {}
@@ -189,7 +212,8 @@ for {set chain 0} {$chain < $core_chain_count + 1} {incr chain} {
     while {1} {
         set step [next_flop $net]
         if {![llength $step]} { lappend chain_faults "chain $chain broken after [llength $flops] flops"; break }
-        lassign $step kind item
+        lassign $step kind item inverted
+        if {$inverted} { lappend chain_faults "chain $chain inverted after [llength $flops] flops" }
         if {$kind eq "port"} { set end $item; break }
         lappend flops $item
         set net [[$item findITerm Q] getNet]

@@ -615,21 +615,25 @@ def fix_picture(args):
           f"{canvas.width} x {canvas.height} pixels, wrote {args.out}")
 
 
-parser = argparse.ArgumentParser(description="Draw a layout's spare cells by kind, or the spares and routes of a fix")
-commands = parser.add_subparsers(dest="command", required=True)
-spares_command = commands.add_parser("spares", help="spare cells by kind")
-fix_command = commands.add_parser("fix", help="spares that a fix uses and its rerouted nets")
-for command in (spares_command, fix_command):
-    command.add_argument("def_path", metavar="DEF", help="routed DEF")
-    command.add_argument("--out", required=True)
-    command.add_argument("--width", type=int, default=1400)
-spares_command.add_argument("--window", help="x0,y0,x1,y1 in um, the whole die if not given")
-spares_command.add_argument("--detail", help="number of the cluster to enlarge, by default the one nearest the centre")
-fix_command.add_argument("--gates", required=True, help="gate list of the fix, with its rerouted nets")
-fix_command.add_argument("--window", help="auto for the fix's region, or x0,y0,x1,y1 in um; the whole die if not given")
-fix_command.add_argument("--margin", type=float, default=MARGIN_UM, help="margin of the auto window in um")
-args = parser.parse_args()
-if args.command == "spares":
-    spares_picture(args)
-else:
-    fix_picture(args)
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(
+        description="Draw a layout's spare cells by kind, or the spares and routes of a fix")
+    commands = parser.add_subparsers(dest="command", required=True)
+    spares_command = commands.add_parser("spares", help="spare cells by kind")
+    fix_command = commands.add_parser("fix", help="spares that a fix uses and its rerouted nets")
+    for command in (spares_command, fix_command):
+        command.add_argument("def_path", metavar="DEF", help="routed DEF")
+        command.add_argument("--out", required=True)
+        command.add_argument("--width", type=int, default=1400)
+    spares_command.add_argument("--window", help="x0,y0,x1,y1 in um, the whole die if not given")
+    spares_command.add_argument("--detail",
+                                help="number of the cluster to enlarge, by default the one nearest the centre")
+    fix_command.add_argument("--gates", required=True, help="gate list of the fix, with its rerouted nets")
+    fix_command.add_argument("--window",
+                             help="auto for the fix's region, or x0,y0,x1,y1 in um; the whole die if not given")
+    fix_command.add_argument("--margin", type=float, default=MARGIN_UM, help="margin of the auto window in um")
+    args = parser.parse_args()
+    if args.command == "spares":
+        spares_picture(args)
+    else:
+        fix_picture(args)

@@ -18,12 +18,18 @@ TIE_FANOUT = 8
 KIND_ORDER = ("inv", "buf", "nand2", "nor2", "nand3", "nor3", "and2", "or2", "a21oi", "o21ai", "xor2", "mux2",
               "sdfrbp", "tielo", "tiehi", "antennanp")
 SPLIT_UNITS = ("u_shaper", "u_cic")
+CLOCK_PORTS = ("clk_core", "clk_ring")
+REPEATERS = ("buf", "inv")
+
+# The compact's tree leaves its own flops up to 343 um from their leaf driver, and its spare flops up to 317 um.
+LEAF_LIMIT_UM = 350.0
 
 SPARE = re.compile(r"spare_c(\d{2,})_([a-z][a-z0-9]*)_(\d+)$")
 TIE_NET = re.compile(r"spare_c(\d{2,})_lo_(\d+)$")
 FILL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 MEMORY = re.compile(r"RM_IHPSG13_")
 MASTER_KIND = re.compile(r"sg13g2_([a-z][a-z0-9]*?)(?:_\d+)?$")
+CLOCK_GATE = re.compile(r"sg13g2_(slgcp|lgcp)_\d+$")
 HIERARCHY = re.compile(r"((?:\\.|[^.\\])+)\.((?:\\.|[^.\\])+)(\.)?")
 CONNECTION = re.compile(r"\(\s*([^\s()]+)\s+([^\s()]+)[^()]*\)|\+")
 ROTATED = {"E", "W", "FE", "FW"}
@@ -191,6 +197,60 @@ def nearest(cells, points):
     return result
 
 
+# Index the drivers, ports and pins of every net
+class Netlist:
+    def __init__(self, design, macros):
+        self.masters = dict(zip(design.names, design.masters))
+        self.drivers = defaultdict(list)
+        self.ports = defaultdict(list)
+        self.net_of = {}
+        for net, pins in design.nets.items():
+            for instance, pin in pins:
+                self.net_of[instance, pin] = net
+                if instance == "PIN":
+                    self.ports[net].append(pin)
+                elif macros.get(self.masters.get(instance), {"pins": {}})["pins"].get(pin) == "OUTPUT":
+                    self.drivers[net].append(instance)
+        self.macros = macros
+
+
+# Follow a clock net up through buffers and inverters to a clock port
+def trace_clock(netlist, net, ports=CLOCK_PORTS):
+    stages = []
+    while len(stages) < 64:
+        if TIE_NET.match(net):
+            return "tied", f"CLK on the tie net {net}", None, stages
+        cells = netlist.drivers.get(net, [])
+        if len(cells) > 1:
+            return "contention", f"{net} has {len(cells)} drivers", None, stages
+        if not cells:
+            reached = [port for port in netlist.ports.get(net, []) if port in ports]
+            if reached and stages:
+                return "leaf", "", reached[0], stages
+            if reached:
+                return "no leaf", f"CLK on the port net {net} without a leaf buffer", reached[0], stages
+            if netlist.ports.get(net):
+                return "no port", f"{net} comes from the port {netlist.ports[net][0]}", None, stages
+            return "open", f"{net} has no driver", None, stages
+        instance = cells[0]
+        master = netlist.masters[instance]
+        match = MASTER_KIND.match(master)
+        kind = match.group(1) if match else master
+        if kind in ("tielo", "tiehi"):
+            return "tied", f"{net} driven by {instance} ({master})", None, stages
+        if CLOCK_GATE.match(master):
+            place = f"above {plural(len(stages), 'buffer stage')}" if stages else "on CLK"
+            return "gated", f"clock gate {instance} ({master}) {place}", None, stages
+        inputs = [pin for pin, direction in netlist.macros[master]["pins"].items() if direction == "INPUT"]
+        if kind not in REPEATERS or len(inputs) != 1:
+            return "other cell", f"{instance} ({master}) on the clock path", None, stages
+        stages.append(instance)
+        net = netlist.net_of.get((instance, inputs[0]))
+        if net is None:
+            return "open", f"{instance}/{inputs[0]} unconnected", None, stages
+    return "loop", f"more than {len(stages)} stages above {stages[0]}", None, stages
+
+
 def sort_kinds(kinds):
     return sorted(kinds, key=lambda kind: (KIND_ORDER.index(kind) if kind in KIND_ORDER else len(KIND_ORDER), kind))
 
@@ -232,6 +292,12 @@ def main():
     parser.add_argument("--limit-um", type=float, default=250.0,
                         help="largest distance from a unit's cell to an unused spare of each kind")
     parser.add_argument("--min-cells", type=int, default=20, help="smallest unit that is judged")
+    parser.add_argument("--flop-clock", choices=("tied", "leaf"), default="tied",
+                        help="clock of an unused spare flop: tied low, or on an ungated leaf of a clock port")
+    parser.add_argument("--leaf-limit-um", type=float, default=LEAF_LIMIT_UM,
+                        help="largest distance from a spare flop to its leaf driver (with --flop-clock leaf)")
+    parser.add_argument("--clock-port", action="append",
+                        help=f"clock port, repeatable (default: {', '.join(CLOCK_PORTS)})")
     parser.add_argument("--json", help="figures as JSON")
     parser.add_argument("--csv", help="distance table as CSV")
     args = parser.parse_args()
@@ -285,6 +351,8 @@ def main():
     ties = {net: pins for net, pins in design.nets.items() if TIE_NET.match(net)}
 
     # Sort the spares into unused and used
+    leaf = args.flop_clock == "leaf"
+    flops = [name for name in names if "CLK" in macros[spares[name]["master"]]["pins"]]
     floating = []
     used = []
     for name in names:
@@ -292,7 +360,8 @@ def main():
         pins = connected.get(name, {})
         floating += [f"{name}/{pin}" for pin, direction in sorted(macros[spare["master"]]["pins"].items())
                      if direction == "INPUT" and pin not in pins]
-        spare["used"] = any(not TIE_NET.match(net) for net in pins.values())
+        spare["used"] = any(not TIE_NET.match(net) for pin, net in pins.items()
+                            if not (leaf and pin == "CLK" and name in flops))
         if spare["used"]:
             used.append(name)
 
@@ -338,12 +407,71 @@ def main():
     # Report unconnected inputs and the used spares
     verdict("inputs", not floating, f"{plural(len(floating), 'spare input')} unconnected"
             + (f" ({', '.join(floating[:8])}{', ...' if len(floating) > 8 else ''})" if floating else ""))
-    progress(f"{len(spares) - len(used)} spares unused (every input on a tie net), {len(used)} used")
+    progress(f"{len(spares) - len(used)} spares unused (every input on a tie net"
+             f"{', flop clocks aside' if leaf else ''}), {len(used)} used")
     for name in used:
         print(f"  {name} {spares[name]['master']}: "
               + ", ".join(f"{pin}={net}" + ("" if TIE_NET.match(net) else f" ({plural(len(design.nets[net]), 'pin')})")
                           for pin, net in sorted(connected[name].items())))
     print()
+
+    # Trace each spare flop's clock to its leaf driver and port
+    clocks = []
+    if leaf:
+        ports = args.clock_port or list(CLOCK_PORTS)
+        progress(f"clocks of {plural(len(flops), 'spare flop')} traced through buffers and inverters to "
+                 f"{' or '.join(ports)}, leaf driver limit {args.leaf_limit_um:g} um")
+        netlist = Netlist(design, macros)
+        index_of = {name: index for index, name in enumerate(design.names)}
+        for name in flops:
+            net = connected.get(name, {}).get("CLK")
+            row = {"name": name, "net": net, "domain": None, "sinks": None, "driver": None, "distance_um": None,
+                   "stages": 0, "used": spares[name]["used"]}
+            if net is None:
+                status, detail = "open", "CLK unconnected"
+            else:
+                status, detail, row["domain"], stages = trace_clock(netlist, net, ports)
+                row["stages"] = len(stages)
+                row["sinks"] = sum(instance != "PIN" for instance, _ in design.nets[net]) - len(netlist.drivers[net])
+                if stages:
+                    row["driver"] = stages[0]
+                    points = centres(design, macros, [spares[name]["index"], index_of[stages[0]]])
+                    row["distance_um"] = round(float(np.abs(points[0] - points[1]).sum()), 1)
+                if status == "leaf" and row["distance_um"] > args.leaf_limit_um:
+                    status = "far"
+                    detail = f"leaf driver {stages[0]} {row['distance_um']:.1f} um away"
+            row["status"] = status
+            row["detail"] = detail
+            clocks.append(row)
+
+        # Print the clock table and judge the unused flops
+        columns = (("flop", "name", "<"), ("domain", "domain", "<"), ("leaf net", "net", "<"),
+                   ("sinks", "sinks", ">"), ("leaf driver", "driver", "<"), ("um", "distance_um", ">"),
+                   ("stages", "stages", ">"), ("status", "status", "<"))
+        text = [[("-" if row[key] is None else f"{row[key]:.1f}" if key == "distance_um" else str(row[key]))
+                 + (", used" if key == "status" and row["used"] else "") for _, key, _ in columns]
+                for row in clocks]
+        widths = [max([len(title)] + [len(line[column]) for line in text]) for column, (title, _, _)
+                  in enumerate(columns)]
+        print("  ".join(f"{title:{align}{width}}" for (title, _, align), width in zip(columns, widths)).rstrip())
+        for line in text:
+            print("  ".join(f"{value:{align}{width}}" for value, (_, _, align), width
+                            in zip(line, columns, widths)).rstrip())
+        domains = Counter(row["domain"] or "none" for row in clocks)
+        progress("spare flops by domain: " + ", ".join(f"{domain} {domains[domain]}" for domain in
+                                                         [port for port in ports if port in domains]
+                                                         + sorted(set(domains) - set(ports))))
+        judged = [row for row in clocks if not row["used"]]
+        bad = [row for row in judged if row["status"] != "leaf"]
+        reaches = [row["distance_um"] for row in judged if row["status"] == "leaf"]
+        verdict("clocks", bool(judged) and not bad,
+                f"{len(judged) - len(bad)} of {plural(len(judged), 'unused spare flop')} on an ungated leaf of "
+                f"{' or '.join(ports)} within {args.leaf_limit_um:g} um"
+                + (f", the farthest {max(reaches):.1f} um" if reaches else "")
+                + (f", {len(flops) - len(judged)} used and not judged" if len(flops) > len(judged) else ""))
+        for row in bad:
+            print(f"  {row['name']}: {row['status']}, {row['detail']}")
+        print()
 
     # Measure from each unit's cells to the nearest unused spare of each kind
     order = sorted(units)
@@ -409,6 +537,11 @@ def main():
         "used": [{"name": name, "master": spares[name]["master"], "pins": connected[name]} for name in used],
         "unused": [name for name in names if not spares[name]["used"]],
         "unconnected_inputs": floating,
+    }
+    if leaf:
+        figures["flop_clock"] = {"leaf_limit_um": args.leaf_limit_um, "by_domain": dict(domains),
+                                 "flops": clocks}
+    figures |= {
         "faults": sorted(faults),
         "passed": not faults,
     }
