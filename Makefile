@@ -12,7 +12,8 @@ export QT_QPA_PLATFORM := offscreen
 PYTHON_EXE ?= python3
 
 OUT := build/flow
-RTL := $(sort $(wildcard rtl/*.v))
+FROZEN_RTL := $(sort $(wildcard rtl/*.v))
+RTL := $(FROZEN_RTL)
 SDC := constraints/dsrc_func.sdc
 SDC_SHIFT := constraints/dsrc_shift.sdc
 SYNTH_SDC ?= $(SDC)
@@ -21,14 +22,19 @@ SETUP := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS)
 ifneq ($(GRADE_SETTINGS),)
 export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 endif
-FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+FLOORPLAN := $(FLOORPLAN_SCRIPT) flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPT := flow/place.tcl
+PLACE := $(PLACE_SCRIPT) flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl
 CTS := flow/cts.tcl flow/scene_report.tcl
 GROUTE := flow/groute.tcl flow/scene_report.tcl
-ROUTE := flow/route.tcl flow/scene_report.tcl
+ROUTE_SCRIPT := flow/route.tcl
+ROUTE := $(ROUTE_SCRIPT) flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
+.PHONY: row-crossings-compact spare-report-compact test-spare-report-compact place-compact equiv-compact-place equiv-compact early-compact check-floorplan-compact test-check-floorplan-compact \
+    scan-shift-compact clock-report-compact check-tm2-compact
 .PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
     check-floorplan-160 check-tm2-160
 .PHONY: xcheck-revd1 bench-revd1 test-bench-revd1 model-revd1 revd1-rtl revd1-bench revd1-synth spare-report-revd test-spare-report revd revd1 equiv-revd equiv-revd1 scan-shift-revd scan-shift-revd1 \
@@ -65,7 +71,7 @@ $(OUT)/floorplan.stamp: $(OUT)/synth/dsrc.v FORCE
 $(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
 	@echo "floorplan: outline, memories, pins, scan flops and grid"
 	FLOW_NETLIST=$(OUT)/synth/dsrc.v FLOW_OUT=$(OUT) \
-	    $(call layout,flow/floorplan.tcl) > $(OUT)/floorplan.log 2>&1 || { tail -30 $(OUT)/floorplan.log; exit 1; }
+	    $(call layout,$(FLOORPLAN_SCRIPT)) > $(OUT)/floorplan.log 2>&1 || { tail -30 $(OUT)/floorplan.log; exit 1; }
 	@scripts/log_check.sh $(OUT)/floorplan.log
 	@grep -E "^(Die|Cells|FIR|Resampler|East|Ring|Swapped)" $(OUT)/floorplan.log
 
@@ -78,9 +84,9 @@ $(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
 $(OUT)/place.odb: $(OUT)/place.stamp
 	@echo "place: timing-driven global placement, chains, repair, legalization"
 	FLOW_INPUT_DB=$(OUT)/floorplan.odb FLOW_SDC=$(SDC) FLOW_OUT=$(OUT) \
-	    $(call layout,flow/place.tcl) > $(OUT)/place.log 2>&1 || { tail -30 $(OUT)/place.log; exit 1; }
+	    $(call layout,$(PLACE_SCRIPT)) > $(OUT)/place.log 2>&1 || { tail -30 $(OUT)/place.log; exit 1; }
 	@scripts/log_check.sh $(OUT)/place.log
-	@grep -E "^Chain|^Stage checks|Percentage drop" $(OUT)/place.log
+	@grep -E "^Chain|^Spares|^Stage checks|Percentage drop" $(OUT)/place.log
 	@cat $(OUT)/place.timing.rpt $(OUT)/place.units.rpt $(OUT)/place.regions.rpt
 	@echo "place: timing in the shift mode"
 	FLOW_INPUT_DB=$(OUT)/place.odb FLOW_SDC=$(SDC_SHIFT) FLOW_OUT=$(OUT) \
@@ -123,7 +129,7 @@ $(OUT)/route.stamp: $(OUT)/groute.odb FORCE
 
 $(OUT)/route.odb: $(OUT)/route.stamp
 	@echo "route: detailed routing and extracted timing"
-	$(SCENES) FLOW_INPUT_DB=$(OUT)/groute.odb $(call layout,flow/route.tcl) > $(OUT)/route.log 2>&1 \
+	$(SCENES) FLOW_INPUT_DB=$(OUT)/groute.odb $(call layout,$(ROUTE_SCRIPT)) > $(OUT)/route.log 2>&1 \
 	    || { tail -30 $(OUT)/route.log; exit 1; }
 	@scripts/log_check.sh $(OUT)/route.log
 	@grep -E "DRT-0199|violations|antenna" $(OUT)/route.log | tail -6
@@ -164,16 +170,16 @@ revb: $(REVB)/dsrc_revb.gds
 # Revision C, a functional change made as an ECO on revision B's routed layout
 # The patches in eco/ are applied to copies, so that rtl/, model/ and tb/ keep building revisions A and B.
 REVC := $(OUT)/revc
-REVC_RTL := $(patsubst rtl/%,$(REVC)/rtl/%,$(RTL))
+REVC_RTL := $(patsubst rtl/%,$(REVC)/rtl/%,$(FROZEN_RTL))
 
 $(REVC)/rtl.stamp: FORCE
-	@scripts/stamp.sh $@ $(RTL) eco/rtl.patch
+	@scripts/stamp.sh $@ $(FROZEN_RTL) eco/rtl.patch
 
 $(REVC_RTL) &: $(REVC)/rtl.stamp
 	@echo "revc: RTL with eco/rtl.patch"
 	rm -rf $(REVC)/rtl
 	mkdir -p $(REVC)/rtl
-	cp $(RTL) $(REVC)/rtl/
+	cp $(FROZEN_RTL) $(REVC)/rtl/
 	patch -s -p1 -d $(REVC) < eco/rtl.patch
 
 $(REVC)/synth.stamp: $(REVC_RTL) FORCE
@@ -227,7 +233,7 @@ revc: $(REVC)/dsrc_revc.gds
 # Revision D, spare cells in the fill of revision C's routed layout
 REVD := $(OUT)/revd
 REVD1 := $(OUT)/revd1
-REVD1_RTL := $(patsubst rtl/%,$(REVD1)/rtl/%,$(RTL))
+REVD1_RTL := $(patsubst rtl/%,$(REVD1)/rtl/%,$(FROZEN_RTL))
 REVD_PLAN_ARGS := --pitch-um 350 --radius-um 280
 
 $(OUT)/revd/plan.stamp: $(OUT)/revc/route.odb FORCE
@@ -418,6 +424,139 @@ mask-diff-revd1: $(REVD)/dsrc_revd.gds $(REVD1)/dsrc_revd1.gds
 mask-diff-cases: $(OUT)/dsrc.gds
 	rm -rf $(MASK_DIFF)/cases
 	PYTHON_EXE=$(PYTHON_EXE) tests/cases/mask_diff/run_cases.sh $(OUT)/dsrc.gds $(MASK_DIFF)/cases
+
+# Compact derivative, revision D1's function in a 1.25 to 1 outline at 65% starting utilization
+# Revision A's flow builds it in its own folder from revision D1's patched RTL, with its own floorplan and
+# placement scripts and its settings read after revision A's. make cmp-STAGE runs a stage, for example cmp-place.
+CMP := build/compact
+CMP_VARS := OUT=$(CMP) RTL="$(REVD1_RTL)" GRADE_SETTINGS=flow/settings_compact.tcl \
+    FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
+    FLOORPLAN="flow/compact/floorplan.tcl flow/compact/macros.tcl flow/compact/regions.tcl flow/compact/pins.tcl flow/scan_swap.tcl flow/pdn.tcl" \
+    PLACE_SCRIPT=flow/compact/place.tcl \
+    PLACE="flow/compact/place.tcl flow/compact/capture.tcl flow/compact/spares.tcl flow/compact/regions_report.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl" \
+    ROUTE_SCRIPT=flow/compact/route.tcl
+
+cmp-%: $(REVD1_RTL) FORCE
+	$(MAKE) --no-print-directory $* $(CMP_VARS)
+
+# The derivative's layouts, for the targets below; the stamps inside decide what reruns
+ifneq ($(OUT),$(CMP))
+$(CMP)/route.odb $(CMP)/dsrc.gds &: $(REVD1_RTL) FORCE
+	$(MAKE) --no-print-directory cmp-gds
+
+$(CMP)/place.odb: $(REVD1_RTL) FORCE
+	$(MAKE) --no-print-directory cmp-place
+endif
+
+place-compact: $(CMP)/place.odb
+
+# Equivalence of the placed and the routed netlist with revision D1's patched RTL
+equiv-compact-place: $(REVD1_RTL)
+	$(MAKE) --no-print-directory cmp-equiv
+
+$(OUT)/equiv_compact/passed: $(CMP)/route.odb flow/equiv_netlist.tcl tools/equiv.sh
+	@echo "equiv-compact: the derivative's routed netlist against revision D1's patched RTL"
+	FLOW_INPUT_DB=$(CMP)/route.odb FLOW_OUT=$(CMP)/route_noscan.v $(call layout,flow/equiv_netlist.tcl) \
+	    > $(CMP)/equiv_netlist.log 2>&1
+	$(call prove_equal,$(CMP)/route_noscan.v,$(CMP)/synth/stages,$(OUT)/equiv_compact,$(REVD1_RTL)) | tail -3
+	touch $@
+
+equiv-compact: $(OUT)/equiv_compact/passed
+
+# Sign-off of the constraints and the grid on the placed layout
+early-compact: $(CMP)/place.odb $(REVD1)/design.json
+	signoff run signoff/dsrc_compact.toml --early $(CMP)/place.def -j 4 --out build/signoff/early_compact
+
+# Floorplan and scan targets, on the placed layout in CI and on the routed one at sign-off
+CMP_CHECK_STAGE ?= route
+check-floorplan-compact: $(CMP)/$(CMP_CHECK_STAGE).odb
+	FLOW_REVISION=compact FLOW_GRADE_SETTINGS=flow/settings_compact.tcl FLOW_FLOORPLAN=$(CMP)/floorplan.def \
+	    FLOW_PLACED=$(CMP)/$(CMP_CHECK_STAGE).def $(VIEWER) scripts/check_floorplan.tcl
+
+# Floorplan check on a floorplan whose cells were cut by 2%, so that the outline holds them at under 65%
+test-check-floorplan-compact: $(CMP)/place.odb
+	mkdir -p $(CMP)/cases
+	python3 tests/cases/floorplan/cut_cells.py --share 0.02 $(CMP)/floorplan.def $(CMP)/cases/cells_cut.def
+	! FLOW_REVISION=compact FLOW_GRADE_SETTINGS=flow/settings_compact.tcl FLOW_FLOORPLAN=$(CMP)/cases/cells_cut.def \
+	    FLOW_PLACED=$(CMP)/place.def $(VIEWER) scripts/check_floorplan.tcl 2>&1 | tee $(CMP)/cases/cells_cut.log
+	grep -q "FAIL utilization" $(CMP)/cases/cells_cut.log
+	@echo "check-floorplan rejects the derivative below 65%, as it must"
+
+scan-shift-compact: $(CMP)/route.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CMP)/route.odb CHECKS=build/checks/compact
+
+clock-report-compact: $(CMP)/route.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(CMP)/route.odb CHECKS=build/checks/compact
+
+check-tm2-compact: $(CMP)/dsrc.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(CMP)/dsrc.gds
+
+# Spare cells of the derivative, whose spare flops are clocked from an ungated leaf of their domain
+spare-report-compact: $(CMP)/route.odb
+	mkdir -p build/checks/compact
+	python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf --json build/checks/compact/spare_report.json \
+	    --csv build/checks/compact/spare_distances.csv $(CMP)/route.def | tee build/checks/compact/spare_report.log
+
+# Spare report on copies with one spare flop on a gate's output, on a gated leaf and on a tie net
+# The source must pass, and each case must fail on the clock item alone.
+SPARE_CLOCK_CASES := build/checks/compact/spare_cases
+
+test-spare-report-compact: $(CMP)/route.odb
+	mkdir -p $(SPARE_CLOCK_CASES)
+	python3 tests/cases/spare_report/make_clock_cases.py $(CMP)/route.def $(SPARE_CLOCK_CASES)
+	python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf $(CMP)/route.def > $(SPARE_CLOCK_CASES)/source.log \
+	    || { grep "^FAIL" $(SPARE_CLOCK_CASES)/source.log; echo "spare_report: FAIL, the source fails"; exit 1; }
+	@for run in clock_gated:clocks clock_gated_leaf:clocks clock_tied:clocks; do \
+	    name=$${run%%:*}; item=$${run#*:}; log=$(SPARE_CLOCK_CASES)/$$name.log; \
+	    if python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf $(SPARE_CLOCK_CASES)/$$name.def > $$log; then \
+	        echo "spare_report: FAIL, the $$name case passed"; exit 1; fi; \
+	    found=$$(grep -oE "^FAIL [a-z]+" $$log | sort -u | tr '\n' ' '); \
+	    [ "$$found" = "FAIL $$item " ] || { echo "spare_report: FAIL, the $$name case fails on $$found"; exit 1; }; \
+	    grep -A1 "^FAIL $$item:" $$log; \
+	done
+	@echo "spare-report rejects a spare flop on a gate's output, on a gated leaf and on a tie net, as it must"
+
+# Nets crossing the derivative's memory rows on Metal2 and Metal4, by passage, after global routing
+ROW_CROSSINGS := build/checks/compact
+
+row-crossings-compact: $(CMP)/route.odb scripts/row_crossings.py scripts/congestion_map.tcl
+	@mkdir -p $(ROW_CROSSINGS)
+	FLOW_INPUT_DB=$(CMP)/groute.odb CONGESTION_CSV=$(ROW_CROSSINGS)/groute.gcells.csv \
+	    $(call layout,scripts/congestion_map.tcl) > $(ROW_CROSSINGS)/row_crossings.map.log 2>&1 \
+	    || { tail -30 $(ROW_CROSSINGS)/row_crossings.map.log; exit 1; }
+	python3 scripts/row_crossings.py $(CMP)/groute.def $(CMP)/groute.guide \
+	    --map $(ROW_CROSSINGS)/groute.gcells.csv --csv $(ROW_CROSSINGS)/row_crossings.csv \
+	    | tee $(ROW_CROSSINGS)/row_crossings.log
+
+# Gcell maps and heat maps of the derivative's layouts, for example build/checks/congestion/place.png
+CONGESTION := build/checks/congestion
+
+$(CONGESTION)/%.csv: $(CMP)/%.odb scripts/congestion_map.tcl
+	@mkdir -p $(CONGESTION)
+	FLOW_INPUT_DB=$< CONGESTION_CSV=$@ $(call layout,scripts/congestion_map.tcl) > $(CONGESTION)/$*.map.log 2>&1 \
+	    || { tail -30 $(CONGESTION)/$*.map.log; exit 1; }
+	@grep "^congestion:" $(CONGESTION)/$*.map.log
+
+$(CONGESTION)/%.png: $(CONGESTION)/%.csv scripts/congestion_picture.py scripts/spare_picture.py
+	python3 scripts/congestion_picture.py $< $(CMP)/$*.def --out $@ | tee $(CONGESTION)/$*.picture.log
+
+doc/dsrc_compact_congestion_%.png: $(CONGESTION)/%.png
+	convert $< -strip -resize 700x -colors 64 PNG8:$@
+
+# The derivative's routed layout at revision B's scale, 700 pixels for revision A's and B's width
+ifneq ($(OUT),$(CMP))
+$(CMP)/route.png: $(CMP)/route.odb flow/picture.tcl
+	FLOW_DEF=$(CMP)/route.def FLOW_IMAGE=$@ $(VIEWER) flow/picture.tcl > $(CMP)/route_picture.log 2>&1
+endif
+
+doc/dsrc_compact_route.png: $(CMP)/route.png $(OUT)/route.odb
+	width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(CMP)/route.def); full=$$(awk '/^DIEAREA/ {print $$7; exit}' $(OUT)/route.def); \
+	    convert $< -strip -resize $$((700 * width / full))x -colors 64 $@
+
+doc/dsrc_compact_revb.png: doc/dsrc_revb_route.png doc/dsrc_compact_route.png
+	convert -background white -gravity south doc/dsrc_revb_route.png -size 40x10 xc:white doc/dsrc_compact_route.png \
+	    +append -strip +dither -colors 64 PNG8:$@
+
 
 # Speed grade 160 MHz, revision A at a 6.25 ns core period
 # Revision A's flow and scripts build it in its own folder, with the grade's constraints and with its settings read
@@ -688,24 +827,30 @@ $(FEEDS)/dsrc_revd1_feeds.toml: $(REVD1)/route.odb scripts/chip_feeds.py
 	mkdir -p $(FEEDS)
 	python3 scripts/chip_feeds.py $(REVD1)/route.def $@ "revision D1"
 
-feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml \
-    $(FEEDS)/dsrc_revd_feeds.toml $(FEEDS)/dsrc_revd1_feeds.toml
+$(FEEDS)/dsrc_compact_feeds.toml: $(CMP)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(CMP)/route.def $@ "the compact derivative"
 
-# Whole sign-off of the five revisions and the speed grade, both modes at every corner, and the project's own checks
+feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml \
+    $(FEEDS)/dsrc_revd_feeds.toml $(FEEDS)/dsrc_revd1_feeds.toml $(FEEDS)/dsrc_compact_feeds.toml
+
+# Whole sign-off of the five revisions, the speed grade and the compact derivative, both modes at every corner, and
+# the project's own checks
 # The hand-off views come first, because sign-off holds the committed pin orders equal to fresh ones. The layouts
 # are make's prerequisites, so no flow run overlaps a sign-off run, and the own checks run once every sign-off run
 # has ended. Sign-off runs go side by side, as many as SIGNOFF_JOBS, each with its own output folder and log and
-# SIGNOFF_CORES cores. A run peaked at 15.3 GiB (runs.rst, section Sign-off resources), so the default takes
-# 16 GiB a run and keeps 4 GiB for the rest of the machine: two runs side by side on 48 GiB and 15 cores.
-SIGNOFF_CONFIGS := dsrc dsrc_revc dsrc_revd dsrc_revd1 dsrc_revb dsrc_160
-SIGNOFF_PEAK_GIB ?= 16
+# SIGNOFF_CORES cores. The largest measured peak is 15.84 GiB (runs.rst, section Sign-off resources), so the
+# default takes that with 10% added, 17.5 GiB a run, and keeps 4 GiB for the rest of the machine: two runs side by
+# side on 48 GiB and 15 cores.
+SIGNOFF_CONFIGS := dsrc dsrc_revc dsrc_revd dsrc_revd1 dsrc_compact dsrc_revb dsrc_160
+SIGNOFF_PEAK_GIB ?= 17.5
 SIGNOFF_RESERVE_GIB ?= 4
 SIGNOFF_CORES ?= 7
 SIGNOFF_JOBS ?= $(shell scripts/signoff_jobs.sh $(SIGNOFF_PEAK_GIB) $(SIGNOFF_RESERVE_GIB) $(SIGNOFF_CORES))
 
 signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/design.json $(REVC_RTL) $(G160)/dsrc.gds \
         $(G160)/design.json $(REVD)/dsrc_revd.gds $(REVD1)/dsrc_revd1.gds $(REVD1)/design.json $(REVD1)/synth/dsrc.v \
-        $(REVD1_RTL) feeds
+        $(REVD1_RTL) $(CMP)/dsrc.gds feeds
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	mkdir -p build/signoff build/measure; \
@@ -732,10 +877,11 @@ OWN_CHECKS := scan-shift scan-shift-revb scan-shift-revc xcheck xcheck-revc cloc
     check-tm2-revc equiv-revb equiv-revc scan-shift-160 clock-report-160 check-floorplan-160 check-tm2-160 compare-160 \
     equiv-160 scan-shift-revd scan-shift-revd1 clock-report-revd clock-report-revd1 check-floorplan-revd \
     check-floorplan-revd1 check-tm2-revd check-tm2-revd1 compare-revd compare-revd1 equiv-revd equiv-revd1 \
-    spare-report-revd mask-diff-revd1 xcheck-revd1
+    spare-report-revd mask-diff-revd1 xcheck-revd1 scan-shift-compact clock-report-compact check-floorplan-compact \
+    check-tm2-compact equiv-compact spare-report-compact
 
 own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
-        $(REVD1)/dsrc_revd1.gds
+        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
@@ -785,7 +931,7 @@ doc/dsrc_160_grade.png: doc/dsrc_route.png doc/dsrc_160_route.png
 	    +append -strip +dither -colors 64 PNG8:$@
 
 doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.png doc/dsrc_revd_spares.png \
-    doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png
+    doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png doc/dsrc_compact_revb.png doc/dsrc_compact_congestion_groute.png
 
 # Setup slack by path class and by unit at placement, behind the tree and on global routes
 path-classes: $(OUT)/groute.odb scripts/path_classes.tcl
@@ -1082,7 +1228,7 @@ HANDOFF_CORNER_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_MODE=$(call handoff_mode_o
     HANDOFF_CORNER=$(call handoff_corner_of,$*) HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode_of,$*).sdc \
     HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_$(call handoff_corner_of,$*)).spef
 
-.PHONY: handoff handoff-views handoff-revb handoff-revc handoff-160 handoff-revd handoff-revd1 check-views test-check-views
+.PHONY: handoff handoff-views handoff-revb handoff-revc handoff-160 handoff-revd handoff-revd1 handoff-compact check-views test-check-views
 
 # GDS that sign-off reads
 $(handoff_prefix).gds: $(HANDOFF_GDS)
@@ -1182,14 +1328,19 @@ handoff-revd1: $(REVD1)/dsrc_revd1.gds
 	    HANDOFF_DEF=$(REVD1)/route.def HANDOFF_GDS=$(REVD1)/dsrc_revd1.gds
 
 # Views of the five revisions and the speed grade
+handoff-compact: $(CMP)/dsrc.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_compact HANDOFF_DB=$(CMP)/route.odb \
+	    HANDOFF_DEF=$(CMP)/route.def HANDOFF_GDS=$(CMP)/dsrc.gds
+
 handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
-        $(REVD1)/dsrc_revd1.gds
+        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-revb
 	$(MAKE) --no-print-directory handoff-revc
 	$(MAKE) --no-print-directory handoff-160
 	$(MAKE) --no-print-directory handoff-revd
 	$(MAKE) --no-print-directory handoff-revd1
+	$(MAKE) --no-print-directory handoff-compact
 
 # View check on copies of the views with two pins swapped in the pin order, one pin moved in the abstract and the
 # slow functional Liberty in place of the fast one

@@ -120,6 +120,16 @@ grade=(
     "scan chain trace with an inverter in a chain|$run test-scan-inverter"
 )
 
+# Compact derivative through global placement, with its own checks of the placed layout
+compact=(
+    "compact derivative's configuration|signoff validate signoff/dsrc_compact.toml"
+    "compact derivative through global placement|$run place-compact"
+    "early sign-off on the compact derivative's placed layout|$run early-compact"
+    "equivalence of the compact derivative's placed netlist|$run equiv-compact-place"
+    "compact derivative's floorplan and scan targets|$run check-floorplan-compact CMP_CHECK_STAGE=place"
+    "floorplan check on the compact derivative under 65%|$run test-check-floorplan-compact"
+)
+
 # Model, and the four-state checks that read its vectors
 model=(
     "model self-test and vectors|$run model"
@@ -129,6 +139,7 @@ model=(
 
 start_lane layout "${layout[@]}"
 start_lane grade "${grade[@]}"
+start_lane compact "${compact[@]}"
 start_lane model "${model[@]}"
 
 # Testbenches, each through sign-off with 4 jobs
@@ -158,11 +169,11 @@ wait_lanes layout
 handoff=(
     "speed grade's outline, pins and memories against revision A's|$run compare-160"
     "grade comparison with a moved pin, a pin on another layer, a narrower die and a moved memory|$run test-compare-160"
-    "hand-off views of the five revisions and the speed grade|$run -j 3 handoff"
+    "hand-off views of the five revisions and the speed grade|$run -j 3 handoff-views handoff-revb handoff-revc handoff-160 handoff-revd handoff-revd1"
     "view check on bad views|$run test-check-views"
 )
 start_lane handoff "${handoff[@]}"
-wait_lanes bench bench-revc bench-revd1 handoff masks
+wait_lanes bench bench-revc bench-revd1 handoff masks compact
 
 # Print each lane's log
 for lane in "${lane_order[@]}"; do
