@@ -781,7 +781,7 @@ test-equiv-revb: $(OUT)/equiv_revb/passed
 # The kit's antenna deck made stricter, on the four GDS files
 # It runs outside sign-off and the own checks, because it takes about ten minutes a revision.
 antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
-        $(REVD1)/dsrc_revd1.gds
+        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds
 	@status=0; \
 	scripts/antenna_strict.sh $(OUT)/dsrc.gds dsrc build/antenna/dsrc || status=1; \
 	scripts/antenna_strict.sh $(REVB)/dsrc_revb.gds dsrc build/antenna/dsrc_revb || status=1; \
@@ -789,6 +789,7 @@ antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G1
 	scripts/antenna_strict.sh $(G160)/dsrc.gds dsrc build/antenna/dsrc_160 || status=1; \
 	scripts/antenna_strict.sh $(REVD)/dsrc_revd.gds dsrc build/antenna/dsrc_revd || status=1; \
 	scripts/antenna_strict.sh $(REVD1)/dsrc_revd1.gds dsrc build/antenna/dsrc_revd1 || status=1; \
+	scripts/antenna_strict.sh $(CMP)/dsrc.gds dsrc build/antenna/dsrc_compact || status=1; \
 	exit $$status
 
 # Stricter antenna check on a gate with a long Metal1 wire and no diode

@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports.
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports. Rows 48 to 51 are findings 13 to 16 of a review of the plan's section on the compact derivative, against the area, floorplan, timing, clock and power budgets. Rows 52 to 71 come from a review of the specification's section Compact derivative against the requirements and those four findings alone, with the kit's views and the derivative's first floorplan, placement, clock tree and global route at hand. It worked a bus across the memory rows, the shaper loop and the memory reads at this density, the east link's budget, the clock tree's reach, the drop, the chip's TopMetal2 feed and a spare flop's clock through the plan. It reported before the layout that was signed off, and its findings changed the floorplan, the capture flops, the spare plan, the routing stage, the spare report and the plan's text.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -290,10 +290,154 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - low
      - The plan says so, and that such a fix takes another cluster's flop or another leaf. The spare report does not check the flops' distance to a leaf with room, which is listed as open.
      - None, since revision D1 uses no flop
-     - Open.
+     - Open for revision D. The compact derivative's spare flops are sinks of ungated leaves, and its spare report checks them (row 64).
    * - 47
      - The check's 300 um does not follow from the plan's 280 um and the cluster spread of 25 um, and the decode of ``REVISION`` does not show that a read forwarded for another node is left alone.
      - low
      - The plan gives the measured spread of 25.4 um and says that the check is not guaranteed by the plan. ``u_ring._0039_`` is low only at the register byte of a read addressed to this node.
      - ``make spare-report-revd``, ``make equiv-revd1``, the run ``ring``
      - 291 um at most against 300 um (run revd-1). Equivalence proved, and the ``ring`` run passes on revision D1.
+   * - 48
+     - The slot's size was misstated: a die of 1,656 by 1,331 um (2,204,136 um2) is 73% of revision B's 3,018,200 um2, not two thirds of it. (The plan's review, finding 13.)
+     - medium
+     - The specification calls the slot two thirds of revision A's area and three quarters of revision B's, and the die is set by the slot's locked ceiling and the utilization, not by the phrase.
+     - Sign-off's ``goals`` (``die_area_um2``), the floorplan stage's log
+     - Die 1656.90 x 1325.52 um, 2,196,254 um2, 65.5% of revision A's and 72.8% of revision B's (run compact-25). Sign-off's ``goals`` passes at 2,196,254 um2 (signoff-compact-2).
+   * - 49
+     - The stated die and the old ceiling fell below the 65% floor: a core of 1,636 by 1,311 um holds the cells at 64.8%, and a die at 2,210,000 um2 gives 64.6%. (The plan's review, finding 14.)
+     - medium
+     - The floorplan takes the largest die of 1.25 to 1 within the locked 2,197,000 um2 and stops if it holds the cells at under 65%. ``make check-floorplan-compact`` holds 1.25 to 1 and at least 65% from the measured area.
+     - ``make check-floorplan-compact``, ``make test-check-floorplan-compact``, sign-off's ``goals``
+     - 65.33% with the spares (64.7% without), ratio 1.2500. The case with 2% of the cells cut reads 64.6% and fails on ``utilization`` alone.
+   * - 50
+     - No signal can cross a memory from south to north, since Metal5 runs east to west and TopMetal1 holds only the grid. (The plan's review, finding 15.)
+     - medium
+     - Crossings pass through gaps, the west end and the east strip on Metal2 and Metal4, each sized at global routing from the wires that cross it (findings 52 to 54).
+     - Global-route overflow and the congestion map at the passages, ``make row-crossings-compact``
+     - First cut 1,040 tracks short (run compact-1, ``doc/dsrc_compact_congestion_first.png``), as built 18 tracks on 17 gcell edges, which detailed routing cleared with 0 violations (compact-25). No net crosses over a memory.
+   * - 51
+     - The decision's fanout: two sign copies with one buffer level reach 128 selects, not the about 200 of the requirements. (The plan's review, finding 16.)
+     - low
+     - None in the RTL: the shaper drives 57 selects from 5 sign copies. The loop's slack is measured on the derivative, not carried over from revision A (finding 56).
+     - The loop's slack by path class at every stage, sign-off's ``electrical`` for fanout
+     - Loop slack +0.248 ns at placement, +0.705 ns behind the tree, +0.526 ns on global routes (compact-25). ``electrical`` passes with no pin over its fanout limit of 8 (signoff-compact-2).
+   * - 52
+     - The loader's 240 nets cannot pass the 40 um gap between the upper resampler memories. Its tracks hold about 120 wires once the grid's TopMetal1 pair drops its via stacks onto every rail there, and the loader's traffic goes round through the west gap.
+     - high
+     - Passages are sized from the router's own gcell capacity after the grid. The loader's and the resampler's crossings take the 100 um west gap, which a placement blockage keeps free of cells.
+     - ``make row-crossings-compact`` on every layout, global-route overflow in ``runs/compact_first.rst``
+     - The upper resampler row is crossed by 515 nets: 305 in the west gap at 97% of its tracks, 66 in the 40 um gap at 86%, 123 in the east strip at 68% (compact-25).
+   * - 53
+     - The plan's crossing table counted pairs of units (119 nets over the FIR upper row) where the guides show 236, and left out the clock, reset and scan nets and the rows that a bus crosses twice.
+     - medium
+     - The specification's table gives the crossings per row from the global routes, with the fullest passage of each row.
+     - ``make row-crossings-compact``
+     - FIR upper row 247 nets, lower resampler row 386, upper resampler row 515, 117 of them clock nets (compact-25).
+   * - 54
+     - The 113.5 um east strip beside the lower resampler row was the tightest place on the die, at 118% of what detailed routing can fill, with 245 nets crossing there.
+     - high
+     - Blocking the strip against cells (compact-16) made the overflow worse, so the strip keeps its cells, and the FIR gaps were widened to 40 um to take part of the load.
+     - Global-route overflow by passage, ``make row-crossings-compact``
+     - 190 nets cross the lower resampler row in the strip, at 90% of its tracks, and global routing ends 18 tracks short over the whole die (compact-25). Open at 90%: no wider strip fits beside the 100 um west gap.
+   * - 55
+     - The coefficient capture flops were placed in the band, over 400 um from the memories' pins, and the read met by 0.03 ns at placement with 1.19 ns on the wire.
+     - high
+     - Every flop that a memory's read data drives is fixed beside its pin before global placement (``flow/compact/capture.tcl``).
+     - Memory read slack by stage, sign-off's ``slack``
+     - 416 flops fixed. Memory reads +1.182 ns at placement, +0.998 ns behind the tree, +1.118 ns on global routes (compact-25).
+   * - 56
+     - The shaper loop straddles the lower resampler row: 92 of its 189 state flops lie below the row, the decision reaches its selects through up to four buffer levels, and the loop kept +0.31 ns on global routes against revision A's +0.98 ns.
+     - high
+     - A fence for the shaper was tried and dropped, because the placer keeps the tree's and the repairs' buffers out of it (compact-14). Setup and hold are repaired again on the extracted wires in the routing stage, and the loop is timed by class at every stage.
+     - The loop's slack by path class, sign-off's ``slack``
+     - Loop +0.526 ns on global routes and +0.444 ns at sign-off, the design's worst setup path (``state[58]`` to ``sign_copy[2]``, signoff-compact-2), against revision D1's +0.760 ns. Run signoff-compact-1 on compact-13, before the routing stage's repair, failed at -0.022 ns in the same loop.
+   * - 57
+     - The regions of the arrangement table are not enforced or reported: the region report named revision A's regions, and the ring node's and loader's flops lie outside the ring region.
+     - medium
+     - The derivative's placement reports its own regions (``flow/compact/regions_report.tcl``). Unit fences are not used, because they keep out the cells that the tree and the repairs add (compact-4). The ring region holds the gates of the ring and loader, as in revision A.
+     - ``build/compact/place.regions.rpt``
+     - FIR channel 66.3%, strip 54.6%, resampler channel 62.0%, band 50.6%, east strips 56.6% and 56.1%, ring region 8.5% (compact-25). The ring region's idle area is listed as open.
+   * - 58
+     - The clock's reach was understated: from the pin at the south edge to the band's northwest corner is about 2,900 um along the rows, and the timer spread the registers by 0.394 ns against the builder's 0.117 ns.
+     - medium
+     - The specification gives the reach. The clock report measures every register, memory and port register group on the routed layout in both modes at both corners.
+     - ``make clock-report-compact``
+     - Passes in both modes at both corners (compact-25). ``clk_core`` registers 1.694 to 1.979 ns at the slow corner (0.284 ns), 1,414 tree cells in 6 to 10 levels; port registers within 0.083 ns of the mean; sign-off's worst clock slew 60.8 ps at the typical corner against 150 ps.
+   * - 59
+     - The flow and the timer disagree on how early the memory clocks are: 0.37 ns by the flow's steps, about 1.2 ns by the latency report after global routing.
+     - medium
+     - The lead is judged by the clock report against the registers' mean on extracted wires, with the 0.4 ns limit. The steps stop at 0.35 ns.
+     - ``make clock-report-compact``
+     - Run compact-24 failed the limit at 0.415 ns with steps of 0.4 ns. compact-25 passes at 0.373 ns at the slow corner. The 1.2 ns figure was not reproduced.
+   * - 60
+     - Hold repair into the memories takes area: 2,394 buffers behind the tree and 551 after global routing lift the utilization from 65.15% to 70.7%.
+     - low
+     - None in the floorplan. The figures are kept by stage.
+     - The flow's logs, ``scripts/cell_census.py``
+     - Behind the tree 23, on global routes 561 and on extracted wires 904 hold buffers; 13,341 buffers and inverters in all, against 11,025 in revision D (compact-25).
+   * - 61
+     - The spare tiles' 188 um reach was a straight-line distance: a corner of a 272.5 by 260.8 um tile is 267 um from its centre along the rows and columns, which leaves 13 um of the 280 um plan.
+     - medium
+     - 8 by 6 tiles of 204.5 x 217.4 um, whose corners are 211 um from their centres, and one more cluster in the ring region: 49 clusters.
+     - ``make spare-report-compact``
+     - Every unit within 224 um of a spare of each kind, against 300 um (compact-25).
+   * - 62
+     - The spares fall below 1% of the routed layout's cells: 420 gates and flops against 45,124 cells.
+     - low
+     - 49 clusters.
+     - ``make spare-report-compact``
+     - 686 gates and flops, 1.5% of the layout's cells without fill; all 1,078 spares 2.4% (compact-25).
+   * - 63
+     - The spare flop inside the ring region was on ``clk_core``, and the one on ``clk_ring`` lay outside the region.
+     - medium
+     - Every cluster whose centre lies in the ring region joins its group and has its flop on ``clk_ring``.
+     - ``make spare-report-compact`` (flops by domain)
+     - Clusters 42 and 48, both in the ring group, on ``clk_ring``, and 47 flops on ``clk_core`` (compact-25).
+   * - 64
+     - Spare flops load long or dedicated leaves: one hangs 279 um from its leaf buffer across a memory row, and two leaf buffers clock nothing but a spare.
+     - medium
+     - The spare report traces each spare flop's clock to its port through buffers and inverters alone and holds its leaf driver within 350 um, the farthest that the tree puts any of its own flops. Leaves that clock only spares are not excluded.
+     - ``make spare-report-compact``, ``make test-spare-report-compact``
+     - 49 of 49 on ungated leaves, the farthest 267.6 um from its leaf driver (compact-25). A spare on a gate's output, on a gated leaf and on a tie net each fail on ``clocks`` alone. Leaves of spares alone: open.
+   * - 65
+     - The spare flop's other hazards are unchecked: its reset is tied low with a live clock, so a fix must cut the reset free and time recovery and removal for the first time, and a placement-order stitcher could take it into a chain.
+     - low
+     - The specification and the integration notes say that a fix must cut the reset free. The floorplan check holds the chains to the 6,850 functional flops.
+     - ``make check-floorplan-compact``, ``make scan-shift-compact``
+     - 6,850 of 6,850 scan flops stitched and 49 spare flops outside the chains, and the shift passes through all 8 chains (compact-25). The reset of a used spare flop: open.
+   * - 66
+     - Revision D1's lesson was applied to pin access, not to the routes: near some clusters the guides already ask 84 to 101% of Metal2 and Metal3.
+     - medium
+     - The specification takes the lesson from the measured cause (Metal2 and Metal3 full along the fix, free access at the spares) and places the clusters at the centroid of the logic they serve. A target for Metal2 and Metal3 near the clusters and a trial fix on the derivative were not made.
+     - None
+     - Open.
+   * - 67
+     - The 65% counted the spares: without them the die holds the cells at 64.76%.
+     - low
+     - The specification counts the spares, with the cells with scan flops and the memories, as the derivative's definition of utilization says, and gives the figure without them.
+     - ``make check-floorplan-compact``
+     - 65.33% with and 64.7% without the spares (compact-25).
+   * - 68
+     - The outline text and the pin figures did not match the layout: the east inset is what the width leaves, and the output pins lie at y 716 to 1,035 um.
+     - low
+     - The specification takes its figures from the routed DEF.
+     - ``make check-floorplan-compact``, ``views/dsrc_compact.pins.csv``
+     - Insets 11.34 um south, 10.08 um north and west, 10.50 um east; west pins y 136.5 to 246.5 um, east pins 716.1 to 1,036.1 um, all below 1,060.4 um (compact-25).
+   * - 69
+     - The drop estimate scaled by the whole area: the memories keep their own area and grid, so the logic's power density rises 1.53 times, to an expected 0.14%.
+     - low
+     - The text is corrected. No Metal5 straps over the logic.
+     - Sign-off's ``ir`` with the derivative's feed points and the workload's activity
+     - 0.064% on VDD and 0.072% on VSS at 25.66 mW, fed at the chip's crossings (signoff-compact-2).
+   * - 70
+     - The feed points were not stated, and the chip's VDD line at 1,325 um overlaps the die's top only in part.
+     - low
+     - The specification gives 295 VDD and 294 VSS feed points and counts no line that only touches the edge.
+     - ``make feeds``, sign-off's ``rebuilt`` on ``signoff/dsrc_compact_feeds.toml``, ``make check-tm2-compact``
+     - 295 VDD and 294 VSS points, ``rebuilt`` passes on the feed list, and the GDS has no TopMetal2 shape (signoff-compact-2, compact-25).
+   * - 71
+     - The derivative's runs use 8 threads.
+     - low
+     - None: the flow pins 8 threads in every stage, as revision A's does, so runs repeat exactly.
+     - The routed DEF's MD5 from two builds
+     - The checkout and a copy of it gave the same routed DEF (MD5 ac7296d272f883e86373b857dd11cacc).

@@ -3,7 +3,7 @@ Gloxinia-DSRC integration notes
 
 Gloxinia-DSRC is a flat hard block in IHP SG13G2 that converts eight DSD streams between the 44.1 kHz and 48 kHz families. In the chip it is placed between the serial input port on its west side and the DAC-side output port on its east side, with the host audio interface to the north. Its behaviour at the ports and registers is given in Gloxinia-DSRC interface, and how it is built is given in Gloxinia-DSRC specification.
 
-Five revisions and a speed grade ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps. Revision C (``dsrc_revc``) has revision B's outline, pins, SRAMs and grid, and adds a sticky overload flag for each channel, read at ring address 0x06 (section Revision C). Revision D (``dsrc_revd``) is revision C with spare cells, for the next stepping's base masks, and revision D1 (``dsrc_revd1``) is its first metal stepping (section Revisions D and D1).
+Five revisions, a speed grade and a compact derivative ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps. Revision C (``dsrc_revc``) has revision B's outline, pins, SRAMs and grid, and adds a sticky overload flag for each channel, read at ring address 0x06 (section Revision C). Revision D (``dsrc_revd``) is revision C with spare cells, for the next stepping's base masks, and revision D1 (``dsrc_revd1``) is its first metal stepping (section Revisions D and D1). The compact derivative (``dsrc_compact``) has revision D1's function in a smaller outline of its own, for the smaller product of the chip family (section Compact derivative).
 
 Note that the cell is named ``dsrc`` in every revision, in the DEF, the GDS, the LEF and the Liberty. Only the file names and Liberty library names of revisions B and C carry ``dsrc_revb`` and ``dsrc_revc``. A chip can therefore hold one revision but not two.
 
@@ -201,6 +201,59 @@ The speed grade ``dsrc_160`` is revision A closed at a 6.25 ns core period, for 
      - 0.059%
 
 Time the chip at 6.25 ns with the grade's Liberty views, whose setup arcs, clock to output and port timing belong to its own layout. Revision A's views give the wrong figures for the grade even at 7.272 ns. The grade's link ports keep their registers at the pins, and its port registers sit within 0.052 ns of the mean clock arrival at the slow corner. The feed points of the drop analysis are revision A's 470 ``VDD`` and 441 ``VSS`` crossings. ``make handoff`` builds the grade's views into ``build/handoff/dsrc_160`` with the other three sets, and ``make handoff-160`` builds them alone.
+
+Compact derivative
+------------------
+
+The compact derivative ``dsrc_compact`` is for the smaller product of the chip family. It has revision D1's function and register map, so ``REVISION`` reads 0x02 and every register, mode, delay and throughput figure of Gloxinia-DSRC interface holds as for revision D1, but it is a new layout in a smaller slot. Nothing of it is taken from revision D1's layout: its outline, pins, SRAM places, grid, feed points and views are its own.
+
+.. list-table:: Outline and pins of the compact derivative (build/compact/route.def)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision D1
+     - Compact derivative
+   * - Die (um)
+     - 2316.38 x 1302.965
+     - 1656.90 x 1325.52 (1.25 to 1)
+   * - Die area (um2)
+     - 3,018,162
+     - 2,196,254
+   * - Core (um)
+     - x 10.08 to 2305.92, y 11.34 to 1300.32
+     - x 10.08 to 1646.40, y 11.34 to 1315.44
+   * - Utilization at the floorplan, cells, spares and SRAMs over the core
+     - 49.6%
+     - 65.33%
+   * - Input link (west edge)
+     - y 136.9 to 276.4 um
+     - y 136.5 to 246.5 um
+   * - Output link (east edge)
+     - y 367.9 to 790.4 um
+     - y 716.1 to 1,036.1 um
+   * - Ring ports (north edge)
+     - x 701.3 to 920.2 um
+     - x 501.6 to 658.1 um
+   * - Clocks, resets, scan (south edge)
+     - x 1,502.9 to 2,248.3 um
+     - x 1,553.3 to 1,624.8 um
+
+The pin edges, layers, widths and order along each edge are revision D1's, and every west and east pin lies in the southern 80% of its edge (below 1,060.4 um). The exact place of every pin is in ``dsrc_compact.pins.csv``.
+
+The SRAMs fill four rows across 89 to 92% of the width from the south edge up to y 950 um, and the logic of the burst engine, the ring node and the loader lies above them and in the strip east of them. The block's LEF obstructs Metal1 to TopMetal1 over the whole outline, as for the other levels, so the chip routes no wire across it.
+
+Supply. The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, as in the other levels, and the grid has no Metal5 over the logic. Sign-off feeds the straps at 295 VDD and 294 VSS points, the crossings with the chip's TopMetal2 grid of section Supply and the chip's TopMetal2 grid, with that grid's offsets counted from the derivative's own south edge (``signoff/dsrc_compact_feeds.toml``). The chip's VDD line centred at 1,325 um reaches only the top 5.5 um of the die and is not counted. The block draws revision D1's power on 73% of its area, so the current per feed point is about 1.4 times revision D1's. Sign-off gives 25.66 mW on the workload at the typical corner, against revision D1's 24.30 mW, and a static drop of 0.064% on VDD and 0.072% on VSS (run signoff-compact-2).
+
+What differs from revision D1 for the chip:
+
+* the outline, every pin's place, the SRAM places and the feed points above, so the derivative's views replace no other level's;
+* the spares: 1,078 in 49 clusters, one in each of 8 by 6 tiles and one in the ring region, every unit within 224 um of a spare of each kind, against revision D's 836 in 38 clusters. Each spare flop is clocked from an ungated leaf of its domain, ``clk_ring`` in the ring region and ``clk_core`` elsewhere, with its data, scan and reset inputs tied low, so a metal fix that uses it needs no clock wire but must free its reset;
+* the scan chains, of 948, 948, 947, 947, 947, 947, 947 and 219 flops, in the derivative's own placement order;
+* the clock trees, whose insertion delays and skew are in the clock report (``make clock-report-compact``), and the port timing in the Liberty views.
+
+The hand-off views are the set ``build/handoff/dsrc_compact`` (``make handoff-compact``). The cell is named ``dsrc`` in it too.
+
 
 Supply and the chip's TopMetal2 grid
 ------------------------------------
@@ -559,7 +612,7 @@ The parts of each set add up to the total. The activity comes from a simulation 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the five revisions and the speed grade into ``build/handoff/NAME``, where ``NAME`` is ``dsrc``, ``dsrc_revb``, ``dsrc_revc``, ``dsrc_160``, ``dsrc_revd`` or ``dsrc_revd1``. ``make handoff-views``, ``make handoff-revb``, ``handoff-revc``, ``handoff-160``, ``handoff-revd`` and ``handoff-revd1`` build one set each. Each view is made from the revision's final routed layout, the one that sign-off checked. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
+``make handoff`` builds the views of the five revisions, the speed grade and the compact derivative into ``build/handoff/NAME``, where ``NAME`` is ``dsrc``, ``dsrc_revb``, ``dsrc_revc``, ``dsrc_160``, ``dsrc_revd``, ``dsrc_revd1`` or ``dsrc_compact``. ``make handoff-views``, ``make handoff-revb``, ``handoff-revc``, ``handoff-160``, ``handoff-revd``, ``handoff-revd1`` and ``handoff-compact`` build one set each. Each view is made from the revision's final routed layout, the one that sign-off checked. Each build ends with a check of the views (``make check-views``). The LEF and the pin order must have every pin of the DEF in the same place, the GDS must be the signed-off file, and the Liberty's timing of the 74 link ports must be within 5 ps of a flat timing of the layout with the same SPEF.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -601,7 +654,7 @@ Note these points when you use them:
 * In the SDC files each port delay names, as its reference pin, the clock pin of the register nearest the mean clock arrival at the slow corner. They need nothing beyond standard SDC.
 * No scan description is handed off (section Scan).
 
-The six sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in revisions A to C, 1.86 ps in revisions D and D1 and 2.03 ps in the speed grade.
+The seven sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in revisions A to C, 1.86 ps in revisions D and D1, 2.03 ps in the speed grade and 4.87 ps in the compact derivative. Each timing view is written in a session of its own, with one corner loaded, so that the fast view keeps the fast corner's delays.
 
 
 What was run

@@ -305,6 +305,51 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - 24.30 mW, drop 0.089%, 30 nets rerouted, 0 cells added
+   * - compact-1 (``compact_first.rst``)
+     - 85d151f scripts, first cut's settings
+     - the compact derivative's first cut through global routing
+     - -1.137 placed, -1.417 after global-route repair
+     - -
+     - -
+     - 1,040 tracks on 471 edges
+     - -
+     - die 2,192,087 um2, 65.15%
+   * - compact-2 to compact-24 (``compact_first.rst``)
+     - 85d151f to 82b7034, copies of the checkout
+     - three floorplans, regions, capture flops, spare tiles, repair on extracted wires
+     - -6.835 to +0.195 placed
+     - -
+     - -
+     - 13 to 20,748 tracks
+     - 0 where routed
+     - runs judged at placement and global routing
+   * - compact-25 (``compact_first.rst``)
+     - 82b7034
+     - the compact derivative routed and streamed
+     - +0.441 flow
+     - 0
+     - +0.089 fast, flow
+     - 18 tracks on 17 edges
+     - 0
+     - 2,196,254 um2, 65.33% at the floorplan, 70.5% routed
+   * - signoff-compact-1 (``compact_first.rst``)
+     - compact-13 layout
+     - whole sign-off, FAIL on slack and record
+     - -0.022
+     - -0.07
+     - -
+     - -
+     - 0
+     - 29 of 31 checks passed, peak 15.84 GiB
+   * - signoff-compact-2 (``compact_first.rst``)
+     - 82b7034 layout
+     - whole sign-off with ``--record``, PASS
+     - +0.444
+     - 0
+     - +0.085 fast
+     - -
+     - 0
+     - 25.66 mW, drop 0.072%, peak 12.5 GiB
    * - release-5, release 1.3 (``release_1_3.rst``)
      - 72a0e92, clean clone
      - make signoff with the release bars on the five revisions and the speed grade, two side by side, and make handoff, PASS
@@ -362,6 +407,24 @@ the peak is an upper bound. ``make signoff`` measures every run into ``build/mea
      - 2,205 s
      - 5.57
      - 14.2 GiB
+   * - signoff-compact-1 (compact derivative)
+     - flow runs in copies of the checkout
+     - 7
+     - 2,418 s
+     - 5.21
+     - 15.84 GiB
+   * - signoff-compact-2 (compact derivative)
+     - CI in a clean clone
+     - 7
+     - 2,325 s
+     - 5.64
+     - 12.5 GiB
+   * - the six runs of ``make signoff`` in a clean clone of 48f949e (a check of release 1.3, 9,141 s in all)
+     - one other of them
+     - 7
+     - 2,453 to 2,908 s
+     - -
+     - 12.9 to 15.6 GiB (``dsrc_revd`` 15.6 GiB)
    * - plain runs of ``dsrc_revb`` and ``dsrc_160`` in the clone of release-5
      - each other
      - 7

@@ -31,6 +31,22 @@ dsrc_160,setup_slack_ns,0.309111
 dsrc_160,synth_cells,34300
 dsrc_160,timed_endpoints,36738
 dsrc_160,wire_length_um,2.74835e+06
+dsrc_compact,bench_out_bits_per_kcycle,969
+dsrc_compact,bench_workload_end_ns,1.68922e+06
+dsrc_compact,bench_workload_start_ns,1.22846e+06
+dsrc_compact,cell_area_um2,853296
+dsrc_compact,core_area_um2,2.13392e+06
+dsrc_compact,die_area_um2,2.19625e+06
+dsrc_compact,excepted_endpoints,774
+dsrc_compact,exceptions,13
+dsrc_compact,hold_slack_ns,0.084612
+dsrc_compact,max_delays_ns,7.272
+dsrc_compact,period_ns,7.272
+dsrc_compact,power_mw,25.663
+dsrc_compact,setup_slack_ns,0.444022
+dsrc_compact,synth_cells,33513
+dsrc_compact,timed_endpoints,36927
+dsrc_compact,wire_length_um,3.02124e+06
 dsrc_revb,bench_out_bits_per_kcycle,969
 dsrc_revb,bench_workload_end_ns,1.68922e+06
 dsrc_revb,bench_workload_start_ns,1.22846e+06
