@@ -660,9 +660,9 @@ The seven sets of views are built, and the view check passes on each with 8 of 8
 What was run
 ------------
 
-The five revisions and the speed grade went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``). Revision D's run signoff-revd-1 passed every check but ``record``, and signoff-revd-2 recorded its row and passed. Revision D1's first run stopped on its bench configuration, and signoff-revd1-1 recorded its row and passed (``runs/revd_first.rst``).
+The five revisions, the speed grade and the compact derivative went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``). Revision D's run signoff-revd-1 passed every check but ``record``, and signoff-revd-2 recorded its row and passed. Revision D1's first run stopped on its bench configuration, and signoff-revd1-1 recorded its row and passed (``runs/revd_first.rst``). The compact derivative's first run, signoff-compact-1, failed on setup in the noise shaper's loop on a layout routed without the last repair, and signoff-compact-2 recorded its row and passed on the layout of run compact-25 (``runs/compact_first.rst``).
 
-.. list-table:: Sign-off of the five revisions and the speed grade
+.. list-table:: Sign-off of the five revisions, the speed grade and the compact derivative
    :header-rows: 1
 
    * - Figure
@@ -672,6 +672,7 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - Speed grade (signoff-160-2)
      - Revision D (signoff-revd-2)
      - Revision D1 (signoff-revd1-1)
+     - Compact derivative (signoff-compact-2)
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 31 checks passed
@@ -679,6 +680,7 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - Worst setup or recovery slack, slow corner
      - +0.779 ns (recovery, setup alone +0.982 ns)
      - +0.779 ns
@@ -686,6 +688,7 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - +0.309 ns at 6.25 ns (setup, recovery +0.920 ns)
      - +0.760 ns
      - +0.760 ns
+     - +0.444 ns (setup, recovery +3.139 ns)
    * - Hold slack, fast corner
      - +0.031 ns
      - +0.031 ns
@@ -693,7 +696,9 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - +0.059 ns
      - +0.032 ns
      - +0.032 ns
+     - +0.085 ns
    * - DRC, LVS, antennas
+     - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
@@ -707,6 +712,7 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - 0.059% on ``VSS``
      - 0.089% on ``VDD``
      - 0.089% on ``VDD``
+     - 0.072% on ``VSS``
    * - Power on the workload
      - 24.18 mW
      - 24.18 mW
@@ -714,6 +720,7 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - 26.46 mW at 6.25 ns
      - 24.29 mW
      - 24.30 mW
+     - 25.66 mW
    * - Standard cells moved against the revision before
      -
      - 0
@@ -721,10 +728,11 @@ The five revisions and the speed grade went through the whole sign-off on their 
      - its own placement, in revision A's outline and pins
      - 0, with 836 spares added
      - 0, none added, 30 nets rerouted
+     - its own placement and outline
 
-The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL), and for revisions D and D1 ``make compare-revd`` and ``compare-revd1``, ``make equiv-revd`` (revision D's netlist proved equal to revision C's patched RTL) and ``make equiv-revd1`` (revision D1's proved equal to its patched RTL), ``make spare-report-revd``, ``make mask-diff-revd1``, ``make xcheck-revd1``, and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-revd`` and ``-revd1`` forms.
+The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL), and for revisions D and D1 ``make compare-revd`` and ``compare-revd1``, ``make equiv-revd`` (revision D's netlist proved equal to revision C's patched RTL) and ``make equiv-revd1`` (revision D1's proved equal to its patched RTL), ``make spare-report-revd``, ``make mask-diff-revd1``, ``make xcheck-revd1``, and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-revd`` and ``-revd1`` forms, and for the compact derivative ``make equiv-compact`` (its routed netlist proved equal to revision D1's patched RTL), ``make spare-report-compact`` and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-compact`` forms.
 
-The following were not run on any revision or on the speed grade:
+The following were not run on any revision, on the speed grade or on the compact derivative:
 
 * metal fill and the kit's density rules
 * a drop analysis fed from bump or pad positions, and the drop of the chip's TopMetal2 grid

@@ -5,9 +5,10 @@ The compact derivative is revision D1's function in a die of 1.25 to 1 at 65% st
 synthesis by revision A's flow with its own floorplan, placement, spare, capture flop and routing scripts
 (Gloxinia-DSRC specification, section Compact derivative). Each idea was judged at placement and global routing,
 on the congestion map, the overflow at the memory rows' passages and the setup slack by path class. Detailed
-routing started only once global routing was within a few tracks and setup met. Runs compact-3 to compact-24
-were built in copies of the checkout with the changed scripts, and compact-25 in the checkout, with the same
-routed DEF (MD5 ac7296d272f883e86373b857dd11cacc) in both. Each flow run took 1 to 2 minutes on 8 threads.
+routing started only once global routing was within a few tracks and setup met. Runs compact-1 to compact-6
+and compact-13 were built in the checkout, the others in copies of it with the changed scripts, and compact-25
+in a copy and then in the checkout, with the same routed DEF (MD5 ac7296d272f883e86373b857dd11cacc) in both.
+Each flow run took 1 to 2 minutes on 8 threads.
 
 First placement (run compact-1)
 -------------------------------
@@ -15,16 +16,18 @@ First placement (run compact-1)
 The first cut stacked the rows flush with the core's west edge, with revision A's FIR gaps of 30, 5, 30 and 5 um
 and one 60 um gap between the resampler's memories. Placement met setup but for the FIR's position logic
 (-1.137 ns), which had spilled into the strip between the groups, and global routing after the tree ended 1,040
-tracks short on 471 gcell edges. The heat map of the placement's global route (``make
-doc/dsrc_compact_congestion_STAGE.png`` on its database, ``scripts/congestion_picture.py``) shows Metal2 and
+tracks short on 471 gcell edges. The first cut was built again later in a copy of the checkout with its
+settings, and the heat map of that placement's global route (``scripts/congestion_map.tcl`` and
+``scripts/congestion_picture.py``, as ``make doc/dsrc_compact_congestion_place.png`` runs them) shows Metal2 and
 Metal4 full at the resampler rows' west end and in the one gap:
 
 .. image:: ../doc/dsrc_compact_congestion_first.png
 
-About 170 of the nets over the upper resampler row's west end were the resampler's own: its later stages sit
-in the band, over its upper row, beside the CIC, and its earlier stages in its channel. The crossings ran
-through the die's 10 um west margin, 35 and 36 nets over the two resampler rows there, at 104% and 109% of the
-tracks (``make row-crossings-compact`` on the run's layout).
+In run compact-6, about 170 of the nets over the upper resampler row's west end were the resampler's own, read
+from the congestion report and the global routes: its later stages sit in the band, over its upper row, beside
+the CIC, and its earlier stages in its channel. In the first cut these crossings ran through the die's 10 um west
+margin, 35 and 36 nets over the two resampler rows there, at 104% and 109% of the tracks
+(``scripts/row_crossings.py`` on the rebuilt first cut).
 
 Runs
 ----
