@@ -33,7 +33,7 @@ ROUTE := $(ROUTE_SCRIPT) flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
-.PHONY: row-crossings-compact spare-report-compact test-spare-report-compact place-compact equiv-compact-place equiv-compact early-compact check-floorplan-compact test-check-floorplan-compact \
+.PHONY: test-check-floorplan-inverter row-crossings-compact spare-report-compact test-spare-report-compact place-compact equiv-compact-place equiv-compact early-compact check-floorplan-compact test-check-floorplan-compact \
     scan-shift-compact clock-report-compact check-tm2-compact
 .PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
     check-floorplan-160 check-tm2-160
@@ -481,6 +481,18 @@ test-check-floorplan-compact: $(CMP)/place.odb
 	    FLOW_PLACED=$(CMP)/place.def $(VIEWER) scripts/check_floorplan.tcl 2>&1 | tee $(CMP)/cases/cells_cut.log
 	grep -q "FAIL utilization" $(CMP)/cases/cells_cut.log
 	@echo "check-floorplan rejects the derivative below 65%, as it must"
+
+# Floorplan check on the derivative's layout with one inverter at the head of chain 0
+# Repair may put inverter pairs on a chain, which the check follows, so an odd number must fail it.
+test-check-floorplan-inverter: $(CMP)/route.odb
+	mkdir -p $(CMP)/cases
+	FLOW_INPUT_DB=$(CMP)/route.odb CASE_OUT=$(CMP)/cases/chain_inverter.odb CASE_DEF=$(CMP)/cases/chain_inverter.def \
+	    $(call layout,tests/cases/scan_inverter/inverter_def.tcl) > $(CMP)/cases/chain_inverter_case.log 2>&1
+	! FLOW_REVISION=compact FLOW_GRADE_SETTINGS=flow/settings_compact.tcl FLOW_FLOORPLAN=$(CMP)/floorplan.def \
+	    FLOW_PLACED=$(CMP)/cases/chain_inverter.def $(VIEWER) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(CMP)/cases/chain_inverter.log
+	grep -q "FAIL chains: .*chain 0 inverted" $(CMP)/cases/chain_inverter.log
+	@echo "check-floorplan rejects the chain with one inverter, as it must"
 
 scan-shift-compact: $(CMP)/route.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CMP)/route.odb CHECKS=build/checks/compact
