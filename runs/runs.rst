@@ -359,6 +359,15 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - routed DEFs of A, B, C and the grade as in release 1.2, of D and D1 as in revd-1 and revd1-10
+   * - release-6, release 1.4 (``release_1_4.rst``)
+     - 5f93d7c, clean clone
+     - make signoff with the release bars on the seven levels, two side by side, and make handoff, PASS, 7,243 s
+     - +0.779 (A, B), +0.762 (C), +0.760 (D, D1), +0.444 (compact), +0.309 at 6.25 ns (grade)
+     - 0
+     - +0.0313 (A, B), +0.0316 (C), +0.0318 (D, D1), +0.085 (compact), +0.0587 (grade), fast
+     - -
+     - 0
+     - six routed DEFs as in release 1.3, the compact derivative's as in compact-25; own checks 44 of 44
 
 Sign-off resources
 ------------------
@@ -431,3 +440,9 @@ the peak is an upper bound. ``make signoff`` measures every run into ``build/mea
      - 3,607 s and 3,172 s
      - 4.92 and 5.83
      - 13.8 and 14.5 GiB
+   * - the seven runs of release-6 (release bars)
+     - one other of them
+     - 7
+     - 1,261 to 1,749 s
+     - 5.41 to 6.68
+     - 9.9 to 12.0 GiB
