@@ -328,3 +328,8 @@ Not run or not checked
   pads every end under its 0.03 ns margin.
 * Whether Metal2 and Metal3 near the spare clusters leave a metal fix enough tracks was not measured, and no
   trial fix was routed on the derivative.
+* Hold was not tabulated by path class. Its worst ends are memory write data at the fast corner (+0.085 ns at
+  sign-off), as in revision D.
+* Placement at this density is sensitive to small changes: the spare count or one flop's clock net moved the
+  routed setup slack by up to 0.6 ns between runs (compact-19 to compact-24). With the repair on extracted wires
+  the three runs that had it ended at +0.23 to +0.44 ns (compact-23 to compact-25).
