@@ -72,66 +72,66 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
 	@echo "floorplan: outline, memories, pins, scan flops and grid"
 	FLOW_NETLIST=$(OUT)/synth/dsrc.v FLOW_OUT=$(OUT) \
 	    $(call layout,$(FLOORPLAN_SCRIPT)) > $(OUT)/floorplan.log 2>&1 || { tail -30 $(OUT)/floorplan.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/floorplan.log
+	@$(call check_log,$(OUT)/floorplan.log)
 	@grep -E "^(Die|Cells|FIR|Resampler|East|Ring|Swapped)" $(OUT)/floorplan.log
 
 floorplan: $(OUT)/floorplan.odb
 
 # Global placement, scan stitching and placed timing
 $(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/floorplan.def $(SDC) $(SDC_SHIFT) $(SETUP) $(PLACE)
+	@scripts/stamp.sh $@ $(OUT)/floorplan.def $(SDC) $(SDC_SHIFT) $(SETUP) $(PLACE) $(LAYOUT_HOOK_FILES)
 
 $(OUT)/place.odb: $(OUT)/place.stamp
 	@echo "place: timing-driven global placement, chains, repair, legalization"
 	FLOW_INPUT_DB=$(OUT)/floorplan.odb FLOW_SDC=$(SDC) FLOW_OUT=$(OUT) \
 	    $(call layout,$(PLACE_SCRIPT)) > $(OUT)/place.log 2>&1 || { tail -30 $(OUT)/place.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/place.log
+	@$(call check_log,$(OUT)/place.log)
 	@grep -E "^Chain|^Spares|^Stage checks|Percentage drop" $(OUT)/place.log
 	@cat $(OUT)/place.timing.rpt $(OUT)/place.units.rpt $(OUT)/place.regions.rpt
 	@echo "place: timing in the shift mode"
 	FLOW_INPUT_DB=$(OUT)/place.odb FLOW_SDC=$(SDC_SHIFT) FLOW_OUT=$(OUT) \
 	    $(call layout,flow/shift_report.tcl) > $(OUT)/place_shift.log 2>&1 || { tail -30 $(OUT)/place_shift.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/place_shift.log
+	@$(call check_log,$(OUT)/place_shift.log)
 	@cat $(OUT)/place_shift.timing.rpt
 
 place: $(OUT)/place.odb
 
 # Clock trees and repair in both modes at both corners
 $(OUT)/cts.stamp: $(OUT)/place.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/place.def $(SDC) $(SDC_SHIFT) $(SETUP) $(CTS)
+	@scripts/stamp.sh $@ $(OUT)/place.def $(SDC) $(SDC_SHIFT) $(SETUP) $(CTS) $(LAYOUT_HOOK_FILES)
 
 $(OUT)/cts.odb: $(OUT)/cts.stamp
 	@echo "cts: clock trees, setup and hold repair"
 	$(SCENES) FLOW_INPUT_DB=$(OUT)/place.odb $(call layout,flow/cts.tcl) > $(OUT)/cts.log 2>&1 || { tail -30 $(OUT)/cts.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/cts.log
-	@grep -E "^(Gated|Memory clock steps)|CTS-0901" $(OUT)/cts.log
+	@$(call check_log,$(OUT)/cts.log)
+	@grep -E "^(Gated|Memory clock steps)|$(TREE_LOG_CODES)" $(OUT)/cts.log
 	@cat $(OUT)/cts.scenes.rpt
 
 cts: $(OUT)/cts.odb
 
 # Global routing, repair, antenna diodes and fill
 $(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/cts.def $(SDC) $(SDC_SHIFT) $(SETUP) $(GROUTE)
+	@scripts/stamp.sh $@ $(OUT)/cts.def $(SDC) $(SDC_SHIFT) $(SETUP) $(GROUTE) $(LAYOUT_HOOK_FILES)
 
 $(OUT)/groute.odb: $(OUT)/groute.stamp
 	@echo "groute: global routes, repair, antennas and fill"
 	$(SCENES) FLOW_INPUT_DB=$(OUT)/cts.odb $(call layout,flow/groute.tcl) > $(OUT)/groute.log 2>&1 \
 	    || { tail -30 $(OUT)/groute.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/groute.log
-	@grep -E "GRT-9038|GRT-0018|RSZ-0032|Inserted .* diodes" $(OUT)/groute.log | tail -6
+	@$(call check_log,$(OUT)/groute.log)
+	@grep -E "$(OVERFLOW_LOG_CODES)|GRT-0018|RSZ-0032|Inserted .* diodes" $(OUT)/groute.log | tail -6
 	@cat $(OUT)/groute.scenes.rpt
 
 groute: $(OUT)/groute.odb
 
 # Detailed routing
 $(OUT)/route.stamp: $(OUT)/groute.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/groute.def $(SDC) $(SDC_SHIFT) $(SETUP) $(ROUTE)
+	@scripts/stamp.sh $@ $(OUT)/groute.def $(SDC) $(SDC_SHIFT) $(SETUP) $(ROUTE) $(LAYOUT_HOOK_FILES)
 
 $(OUT)/route.odb: $(OUT)/route.stamp
 	@echo "route: detailed routing and extracted timing"
 	$(SCENES) FLOW_INPUT_DB=$(OUT)/groute.odb $(call layout,$(ROUTE_SCRIPT)) > $(OUT)/route.log 2>&1 \
 	    || { tail -30 $(OUT)/route.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/route.log
+	@$(call check_log,$(OUT)/route.log)
 	@grep -E "DRT-0199|violations|antenna" $(OUT)/route.log | tail -6
 	@cat $(OUT)/route.scenes.rpt
 
@@ -149,14 +149,15 @@ gds: $(OUT)/dsrc.gds
 REVB := $(OUT)/revb
 
 $(OUT)/revb.stamp: $(OUT)/route.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/route.def $(SDC) $(SDC_SHIFT) $(SETUP) flow/revb.tcl flow/scene_report.tcl
+	@scripts/stamp.sh $@ $(OUT)/route.def $(SDC) $(SDC_SHIFT) $(SETUP) flow/revb.tcl flow/scene_report.tcl \
+	    $(LAYOUT_HOOK_FILES)
 
 $(REVB)/route.odb: $(OUT)/revb.stamp
 	@echo "revb: outline, north pins, grid and the north nets of revision B"
 	mkdir -p $(REVB)
 	$(SCENES) FLOW_OUT=$(REVB) FLOW_INPUT_DB=$(OUT)/route.odb $(call layout,flow/revb.tcl) > $(REVB)/revb.log 2>&1 \
 	    || { tail -30 $(REVB)/revb.log; exit 1; }
-	@scripts/log_check.sh $(REVB)/revb.log
+	@$(call check_log,$(REVB)/revb.log)
 	@grep -E "^(Revision B|Ceded|Removed|Moved|Supply|Nets to)|DRT-0199|ANT-000" $(REVB)/revb.log | tail -12
 	@cat $(REVB)/route.scenes.rpt
 
@@ -212,13 +213,13 @@ $(REVC)/patch.tcl: $(REVC)/patch.stamp
 # ECO on revision B's routed layout
 $(REVC)/revc.stamp: $(REVC)/patch.tcl FORCE
 	@scripts/stamp.sh $@ $(REVB)/route.def $(REVC)/patch.tcl $(SDC) $(SDC_SHIFT) $(SETUP) flow/revc.tcl \
-	    flow/scene_report.tcl
+	    flow/scene_report.tcl $(LAYOUT_HOOK_FILES)
 
 $(REVC)/route.odb: $(REVC)/revc.stamp
 	@echo "revc: new cells, scan, clock, repair and routing of revision C"
 	$(SCENES) FLOW_OUT=$(REVC) FLOW_INPUT_DB=$(REVB)/route.odb REVC_PATCH=$(REVC)/patch.tcl \
 	    $(call layout,flow/revc.tcl) > $(REVC)/revc.log 2>&1 || { tail -30 $(REVC)/revc.log; exit 1; }
-	@scripts/log_check.sh $(REVC)/revc.log
+	@$(call check_log,$(REVC)/revc.log)
 	@grep -E "^(Revision B|Patch|Chain|Legalized|Nets|Held|Repair added)|DRT-0199|RSZ-00(32|38|40|64)" $(REVC)/revc.log \
 	    | tail -24
 	@cat $(REVC)/route.scenes.rpt
@@ -245,13 +246,13 @@ $(OUT)/revd/spare_plan.tcl: $(OUT)/revd/plan.stamp
 
 $(OUT)/revd.stamp: $(OUT)/revd/spare_plan.tcl FORCE
 	@scripts/stamp.sh $@ $(OUT)/revc/route.def $(OUT)/revd/spare_plan.tcl $(SDC) $(SDC_SHIFT) $(SETUP) flow/revd.tcl \
-	    flow/scene_report.tcl
+	    flow/scene_report.tcl $(LAYOUT_HOOK_FILES)
 
 $(OUT)/revd/route.odb: $(OUT)/revd.stamp
 	@echo "revd: spare cells in the fill of revision C"
 	$(SCENES) FLOW_OUT=$(OUT)/revd FLOW_INPUT_DB=$(OUT)/revc/route.odb REVD_PLAN=$(OUT)/revd/spare_plan.tcl \
 	    $(call layout,flow/revd.tcl) > $(OUT)/revd/revd.log 2>&1 || { tail -30 $(OUT)/revd/revd.log; exit 1; }
-	@scripts/log_check.sh $(OUT)/revd/revd.log
+	@$(call check_log,$(OUT)/revd/revd.log)
 	@grep -E "^(Revision C|Spares|Legalized)|DRT-0199" $(OUT)/revd/revd.log | tail -8
 	@cat $(OUT)/revd/route.scenes.rpt
 
@@ -330,7 +331,7 @@ $(OUT)/revd1.stamp: $(REVD)/route.odb $(REVD)/dsrc_revd.gds FORCE
 	@mkdir -p $(REVD1)
 	@echo "$(REVD1_LAYERS)" > $(REVD1)/layers.txt
 	@scripts/stamp.sh $@ $(REVD)/route.def eco/revd1_gates.csv $(SETUP) flow/revd1.tcl flow/scene_report.tcl $(FIX_ROUTE_FILES) \
-	    scripts/fix_blockages.py \
+	    $(LAYOUT_HOOK_FILES) scripts/fix_blockages.py \
 	    $(SDC) $(SDC_SHIFT) $(REVD1)/layers.txt
 
 $(REVD1)/route.odb: $(OUT)/revd1.stamp
@@ -339,7 +340,7 @@ $(REVD1)/route.odb: $(OUT)/revd1.stamp
 	    PYTHON_EXE=$(PYTHON_EXE) REVD1_BASE_GDS=$(REVD)/dsrc_revd.gds \
 	    REVD1_LAYERS=$(REVD1_LAYERS) $(call layout,flow/revd1.tcl) > $(REVD1)/revd1.log 2>&1 \
 	    || { tail -30 $(REVD1)/revd1.log; exit 1; }
-	@scripts/log_check.sh $(REVD1)/revd1.log
+	@$(call check_log,$(REVD1)/revd1.log)
 	@grep -E "^(Revision D|Table|Group|Gate|Nets to|Antenna|Fix paths)|DRT-0199" $(REVD1)/revd1.log | tail -30
 	@cat $(REVD1)/route.scenes.rpt
 
@@ -724,7 +725,7 @@ test-equiv-revc: $(OUT)/equiv_revc/passed
 	tclsh tests/cases/equiv_revc/swap_eco_gate.tcl $(REVC)/route_noscan.v $(CHECKS)/cases/equiv_revc/route_noscan.v
 	! $(call prove_equal,$(CHECKS)/cases/equiv_revc/route_noscan.v,$(REVC)/synth/stages,$(CHECKS)/cases/equiv_revc/job,$(REVC_RTL)) \
 	    > $(CHECKS)/cases/equiv_revc/equiv.log 2>&1
-	grep -E "NOT-EQUIVALENT" $(CHECKS)/cases/equiv_revc/equiv.log | tail -1
+	$(call proof_failed,$(CHECKS)/cases/equiv_revc/equiv.log)
 	@echo "equiv-revc rejects the netlist with a changed ECO gate, as it must"
 
 # Own checks of revision C
@@ -787,7 +788,7 @@ test-equiv-revb: $(OUT)/equiv_revb/passed
 	tclsh tests/cases/equiv_revb/swap_gate.tcl $(OUT)/netlists/dsrc_revb.v $(CHECKS)/cases/equiv_revb/dsrc_revb.v
 	! $(call prove_netlists,$(OUT)/netlists/dsrc.v,$(CHECKS)/cases/equiv_revb/dsrc_revb.v,$(CHECKS)/cases/equiv_revb/job) \
 	    > $(CHECKS)/cases/equiv_revb/equiv.log 2>&1
-	grep -E "NOT-EQUIVALENT" $(CHECKS)/cases/equiv_revb/equiv.log | tail -1
+	$(call proof_failed,$(CHECKS)/cases/equiv_revb/equiv.log)
 	@echo "equiv-revb rejects the netlist with a changed gate, as it must"
 
 # The kit's antenna deck made stricter, on the four GDS files
@@ -947,7 +948,7 @@ doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.pn
     doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png doc/dsrc_compact_revb.png doc/dsrc_compact_congestion_groute.png
 
 # Setup slack by path class and by unit at placement, behind the tree and on global routes
-path-classes: $(OUT)/groute.odb scripts/path_classes.tcl
+path-classes: $(OUT)/groute.odb scripts/path_classes.tcl $(LAYOUT_HOOK_FILES)
 	@for run in place:0:0 cts:1:0 groute:1:1; do \
 	    stage=$${run%%:*}; flags=$${run#*:}; \
 	    echo "path-classes: $(OUT)/$$stage.odb"; \
@@ -1278,7 +1279,7 @@ $(handoff_prefix).$(1).sdc: $(2) $(HANDOFF_DB) $(HANDOFF_SPEFS) flow/handoff_set
 	    HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_slow).spef \
 	    $(HANDOFF_LIMIT) $$(call layout,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/$(1).sdc.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).sdc.log; exit 1; }
-	@scripts/log_check.sh $(HANDOFF_WORK)/$(1).sdc.log
+	@$(call check_log,$(HANDOFF_WORK)/$(1).sdc.log)
 	! grep -n "^source" $$@
 
 $(HANDOFF_WORK)/$(1).sdc: $(2)
@@ -1294,7 +1295,7 @@ $(handoff_prefix).%.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(foreach mode,$(HANDOFF
 	$(HANDOFF_CORNER_RUN) HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* HANDOFF_LIB=$@ \
 	    $(HANDOFF_LIMIT) $(call layout,flow/handoff_model.tcl) > $(HANDOFF_WORK)/$*.lib.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$*.lib.log; exit 1; }
-	@scripts/log_check.sh $(HANDOFF_WORK)/$*.lib.log
+	@$(call check_log,$(HANDOFF_WORK)/$*.lib.log)
 	@grep "^handoff:" $(HANDOFF_WORK)/$*.lib.log
 
 # Flat port timing of each mode and corner, for the view check
@@ -1303,7 +1304,7 @@ $(HANDOFF_WORK)/%.tsv: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(foreach mode,$(HANDOFF_M
 	$(HANDOFF_CORNER_RUN) HANDOFF_FIGURES=$@ \
 	    $(HANDOFF_LIMIT) $(call layout,scripts/check_views.tcl) > $(HANDOFF_WORK)/$*.tsv.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$*.tsv.log; exit 1; }
-	@scripts/log_check.sh $(HANDOFF_WORK)/$*.tsv.log
+	@$(call check_log,$(HANDOFF_WORK)/$*.tsv.log)
 	@grep "^check_views:" $(HANDOFF_WORK)/$*.tsv.log
 
 # Views held to each other and to the flat timing

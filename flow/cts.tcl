@@ -3,13 +3,14 @@
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/scene_report.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 set block [ord::get_db_block]
 
 # Build the trees
 # The kit's Liberty limits every net to a fanout of 8, clock nets included, so leaf clusters hold eight sinks at most.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+build_clock_trees $clock_max_skew -sink_clustering_size $clock_cluster_size
 
 # Buffer the gated clocks that got no tree
 # The tree builder leaves a clock gate with only a few registers driving them directly, and sign-off wants a tree there.

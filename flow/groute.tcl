@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/scene_report.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 
 # Keep signals and clocks on Metal1 to Metal5
@@ -13,7 +14,7 @@ foreach {layer share} $route_adjustments {
 }
 
 # Route globally
-global_route -keep_to_tracks -congestion_report_file $out/groute.congestion.rpt -verbose
+global_route_on_tracks -congestion_report_file $out/groute.congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing

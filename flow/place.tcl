@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 
 # Place for timing
@@ -21,7 +22,7 @@ foreach port {scan_en test_mode} {
 # Ports under case analysis are buffered too, so that scan_en gets its own tree. The margins keep slews well
 # under the library's 2.5 ns limit, which else leaves weak gates driving wires across a memory channel.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 60 -cap_margin 20
+repair_design_all_ports -slew_margin 60 -cap_margin 20
 
 # Legalize
 detailed_placement
@@ -37,7 +38,7 @@ report_regions $out/place
 # The activity is the tool's default, so this is an early figure. Sign-off repeats it with the workload's.
 foreach {net volts} {VDD 1.08 VSS 0.0} {
     set_pdnsim_net_voltage -net $net -voltage $volts
-    analyze_power_grid -net $net -fed_at_ports
+    analyze_drop_at_ports $net
 }
 
 # Route globally for the congestion figures

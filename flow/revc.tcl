@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/scene_report.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 
 set block [ord::get_db_block]
@@ -489,7 +490,7 @@ read_modes
 # Repair on extracted wires, as the main flow does after routing
 # Every cell and net that the change does not touch is held, so that repair acts only where the change reaches.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules -roughly 0.12
+extract_for_timing $rules 0.12
 report_scenes $out/eco_routed
 set held_nets 0
 foreach net [$block getNets] {
@@ -575,7 +576,7 @@ write_def $out/route.def
 write_verilog $out/route.v
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_scenes $out/route
 
 # Report hold at the pins whose paths the change made: the new flops' inputs, the changed registers' D pins and

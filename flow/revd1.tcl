@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/scene_report.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 
 set block [ord::get_db_block]
@@ -287,7 +288,7 @@ close $listing
 
 # Time on extracted wires
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_scenes $out/route
 
 # Report the slack at the pins whose paths the fix made

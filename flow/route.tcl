@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/scene_report.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 
 # Route in detail on Metal1 to Metal5
@@ -13,7 +14,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_dr
 # Sign-off reads the slow corner with 12% more capacitance than these nominal rules, so the repair extracts with
 # that much added. Long coefficient nets in the resampler channel otherwise end just over the flops' 300 fF limit.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules -roughly 0.12
+extract_for_timing $rules 0.12
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -22,7 +23,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out/route.drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
-extract_parasitics -for_timing -ext_model_file $rules -roughly 0.12
+extract_for_timing $rules 0.12
 report_check_types -max_capacitance -max_slew -violators
 
 # Check wires and antennas
@@ -35,5 +36,5 @@ write_def $out/route.def
 write_verilog $out/route.v
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_scenes $out/route

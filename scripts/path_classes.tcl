@@ -2,6 +2,7 @@
 
 set ::clock_tree_built [expr {[info exists ::env(CLASS_TREE)] && $::env(CLASS_TREE)}]
 source flow/setup.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(CLASS_REPORT)
 
 # Estimate wires from global routes on a routed stage, else from the placement
@@ -12,7 +13,7 @@ if {[info exists ::env(CLASS_ROUTE)] && $::env(CLASS_ROUTE)} {
     foreach {layer share} $route_adjustments {
         set_global_routing_layer_adjustment $layer $share
     }
-    global_route -keep_to_tracks -allow_congestion
+    global_route_on_tracks -allow_congestion
     estimate_parasitics -global_routing
     set wires "global routes"
 } else {

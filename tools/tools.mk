@@ -11,11 +11,22 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 # Print the synthesis result line of a log
 synth_summary = grep -h "FLOW-040" $(1) || true
 
+# Fail a layout log that names constraint objects missing from the design: $(call check_log,LOG)
+check_log = tools/log_check.sh $(1)
+
+# Codes of the router's clock tree and global-route overflow lines, for the stage summaries
+TREE_LOG_CODES := CTS-0901
+OVERFLOW_LOG_CODES := GRT-9038
+
 # Tabulate cells and area by module from the synthesis report: $(call unit_counts,REPORT)
 unit_counts = awk '/^=== /{unit=$$2} /[0-9]+ +[0-9.]+ cells$$/{printf "%-16s %7d cells %10.0f um2\n", unit, $$1, $$2}' $(1)
 
 # Run a layout script
 layout = $(PNR) -exit $(1)
+
+# Router hooks of the layout scripts, which hold the router's own options behind short procs
+LAYOUT_HOOK_FILES := tools/layout_hooks.tcl
+export FLOW_LAYOUT_HOOKS := $(LAYOUT_HOOK_FILES)
 
 # Router hook of a metal fix, which keeps the fix's nets to their guides' layers
 FIX_ROUTE_FILES := tools/route_fix.tcl
@@ -26,6 +37,9 @@ prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Prove one layout netlist equal to another: $(call prove_netlists,GOLDEN,CANDIDATE,FOLDER)
 prove_netlists = tools/equiv_netlists.sh $(1) $(2) $(3)
+
+# Print the verdict line of a proof that found a difference: $(call proof_failed,LOG)
+proof_failed = grep -E "NOT-EQUIVALENT" $(1) | tail -1
 
 # Print the tool versions
 tool_versions = $(SYNTH) --version; $(PNR) -version 2>&1 | tail -1; $(EQUIV) --version; $(SIM) --version

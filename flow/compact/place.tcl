@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,7 +23,7 @@ foreach port {scan_en test_mode} {
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 60 -cap_margin 20
+repair_design_all_ports -slew_margin 60 -cap_margin 20
 
 # Add the spare clusters before legalization
 source flow/compact/spares.tcl
@@ -42,7 +43,7 @@ report_compact_regions $out/place
 # Estimate the static drop with the ports as the only feeds
 foreach {net volts} {VDD 1.08 VSS 0.0} {
     set_pdnsim_net_voltage -net $net -voltage $volts
-    analyze_power_grid -net $net -fed_at_ports
+    analyze_drop_at_ports $net
 }
 
 # Route globally for the congestion figures

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/scene_report.tcl
+source $::env(FLOW_LAYOUT_HOOKS)
 set out $::env(FLOW_OUT)
 
 # Route in detail on Metal1 to Metal5
@@ -14,7 +15,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_dr
 # that much added. At this density the detailed routes run longer than the global ones, and the setup slack that
 # global routing leaves falls by up to 0.3 ns, so setup and hold are repaired once more here.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules -roughly 0.12
+extract_for_timing $rules 0.12
 report_scenes $out/route_first
 remove_fillers
 global_route -start_incremental
@@ -26,7 +27,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out/route.drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
-extract_parasitics -for_timing -ext_model_file $rules -roughly 0.12
+extract_for_timing $rules 0.12
 report_check_types -max_capacitance -max_slew -violators
 
 # Check wires and antennas
@@ -39,5 +40,5 @@ write_def $out/route.def
 write_verilog $out/route.v
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_scenes $out/route
