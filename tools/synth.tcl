@@ -34,10 +34,15 @@ set_design_rules -same_polarity
 # Keep units apart in the report while optimising across them
 set_keep_hierarchy -all -across
 
+# Read the clock gating settings of a level that asks for them
+set gating [expr {[info exists ::env(SYNTH_GATING)] && $::env(SYNTH_GATING) ne ""}]
+if {$gating} { source $::env(SYNTH_GATING) }
+
 read_rtl -top dsrc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
+if {$gating} { write_hints $out_dir/stages }
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_unit.txt
