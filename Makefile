@@ -18,6 +18,8 @@ SDC := constraints/dsrc_func.sdc
 SDC_SHIFT := constraints/dsrc_shift.sdc
 SYNTH_SDC ?= $(SDC)
 GRADE_SETTINGS ?=
+SYNTH_GATING ?=
+export SYNTH_GATING
 SETUP := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS)
 ifneq ($(GRADE_SETTINGS),)
 export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
@@ -26,13 +28,16 @@ FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOORPLAN := $(FLOORPLAN_SCRIPT) flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPT := flow/place.tcl
 PLACE := $(PLACE_SCRIPT) flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl
-CTS := flow/cts.tcl flow/scene_report.tcl
+CTS_SCRIPT := flow/cts.tcl
+CTS := $(CTS_SCRIPT) flow/scene_report.tcl
 GROUTE := flow/groute.tcl flow/scene_report.tcl
 ROUTE_SCRIPT := flow/route.tcl
 ROUTE := $(ROUTE_SCRIPT) flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
+.PHONY: power-parts-compact power-parts-lp hold-margin-compact bench-lp equiv-lp-place equiv-lp early-lp scan-shift-lp clock-report-lp check-tm2-lp xcheck-lp spare-report-lp rtl-lp design-lp
+.PHONY: compare-compact-lp test-compare-compact-lp check-floorplan-compact-lp test-check-floorplan-compact-lp
 .PHONY: test-check-floorplan-inverter row-crossings-compact spare-report-compact test-spare-report-compact place-compact equiv-compact-place equiv-compact early-compact check-floorplan-compact test-check-floorplan-compact \
     scan-shift-compact clock-report-compact check-tm2-compact
 .PHONY: design-160 place-160 equiv-160 early-160 compare-160 test-compare-160 scan-shift-160 clock-report-160 \
@@ -51,7 +56,7 @@ versions:
 
 # Synthesis
 $(OUT)/synth.stamp: FORCE
-	@scripts/stamp.sh $@ $(RTL) $(SYNTH_SDC) tools/synth.tcl
+	@scripts/stamp.sh $@ $(RTL) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_GATING)
 
 $(OUT)/synth/dsrc.v: $(OUT)/synth.stamp
 	@echo "synth: $(words $(RTL)) sources"
@@ -102,7 +107,7 @@ $(OUT)/cts.stamp: $(OUT)/place.odb FORCE
 
 $(OUT)/cts.odb: $(OUT)/cts.stamp
 	@echo "cts: clock trees, setup and hold repair"
-	$(SCENES) FLOW_INPUT_DB=$(OUT)/place.odb $(call layout,flow/cts.tcl) > $(OUT)/cts.log 2>&1 || { tail -30 $(OUT)/cts.log; exit 1; }
+	$(SCENES) FLOW_INPUT_DB=$(OUT)/place.odb $(call layout,$(CTS_SCRIPT)) > $(OUT)/cts.log 2>&1 || { tail -30 $(OUT)/cts.log; exit 1; }
 	@$(call check_log,$(OUT)/cts.log)
 	@grep -E "^(Gated|Memory clock steps)|$(TREE_LOG_CODES)" $(OUT)/cts.log
 	@cat $(OUT)/cts.scenes.rpt
@@ -571,6 +576,116 @@ doc/dsrc_compact_revb.png: doc/dsrc_revb_route.png doc/dsrc_compact_route.png
 	    +append -strip +dither -colors 64 PNG8:$@
 
 
+# Low-power spin of the compact derivative, revision D1's function in the compact's die and pins at less power
+# The compact derivative's flow builds it in its own folder, with clock gates inferred by synthesis, the compact's die
+# and pin coordinates, its own floorplan and clock tree scripts, and its settings read after the compact's.
+# make lp-STAGE runs a stage, for example lp-place.
+LP := build/compact_lp
+LP_RTL := $(patsubst rtl/%,$(LP)/rtl/%,$(FROZEN_RTL))
+LP_VARS := OUT=$(LP) RTL="$(LP_RTL)" SYNTH_SDC=constraints/dsrc_lp_synth.sdc SYNTH_GATING=tools/synth_gating.tcl \
+    GRADE_SETTINGS=flow/settings_compact_lp.tcl \
+    FLOORPLAN_SCRIPT=flow/compact_lp/floorplan.tcl \
+    FLOORPLAN="flow/compact_lp/floorplan.tcl flow/compact/macros.tcl flow/compact_lp/pins.tcl flow/scan_swap.tcl flow/compact_lp/regions.tcl flow/compact_lp/gates.tcl flow/pdn.tcl flow/settings_compact.tcl views/dsrc_compact.pins.csv" \
+    PLACE_SCRIPT=flow/compact_lp/place.tcl \
+    PLACE="flow/compact_lp/place.tcl flow/compact_lp/seed.tcl $(CMP)/place.def flow/compact/capture.tcl flow/compact/spares.tcl flow/compact/regions_report.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl" \
+    CTS_SCRIPT=flow/compact_lp/cts.tcl \
+    ROUTE_SCRIPT=flow/compact/route.tcl
+
+# The spin's RTL is revision D1's with eco/lp_rtl.patch, and its design file points sign-off at that copy
+$(LP)/rtl.stamp: $(REVD1_RTL) FORCE
+	@scripts/stamp.sh $@ $(REVD1_RTL) eco/lp_rtl.patch
+
+$(LP_RTL) &: $(LP)/rtl.stamp
+	@echo "lp: revision D1's RTL with eco/lp_rtl.patch"
+	rm -rf $(LP)/rtl
+	mkdir -p $(LP)/rtl
+	cp $(REVD1_RTL) $(LP)/rtl/
+	patch -s -p1 -d $(LP) < eco/lp_rtl.patch
+
+$(LP)/design.json: $(REVD1)/design.json $(LP_RTL) scripts/design_variant.py
+	python3 scripts/design_variant.py --design $(REVD1)/design.json --rtl $(LP) --out $@
+
+rtl-lp: $(LP_RTL)
+
+design-lp: $(LP)/design.json
+
+lp-%: $(LP_RTL) FORCE
+	$(MAKE) --no-print-directory cmp-place
+	$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# The spin's layouts, for the targets below; the stamps inside decide what reruns
+ifneq ($(OUT),$(LP))
+$(LP)/route.odb $(LP)/dsrc.gds &: $(LP_RTL) FORCE
+	$(MAKE) --no-print-directory lp-gds
+
+$(LP)/place.odb: $(LP_RTL) FORCE
+	$(MAKE) --no-print-directory lp-place
+endif
+
+# Equivalence of the spin's placed and routed netlists with its patched RTL, with synthesis's gating hints
+equiv-lp-place: $(LP_RTL)
+	$(MAKE) --no-print-directory lp-equiv
+
+$(OUT)/equiv_lp/passed: $(LP)/route.odb flow/equiv_netlist.tcl tools/equiv.sh
+	@echo "equiv-lp: the spin's routed netlist against its patched RTL"
+	FLOW_INPUT_DB=$(LP)/route.odb FLOW_OUT=$(LP)/route_noscan.v $(call layout,flow/equiv_netlist.tcl) \
+	    > $(LP)/equiv_netlist.log 2>&1
+	$(call prove_equal,$(LP)/route_noscan.v,$(LP)/synth/stages,$(OUT)/equiv_lp,$(LP_RTL)) | tail -3
+	touch $@
+
+equiv-lp: $(OUT)/equiv_lp/passed
+
+# Sign-off of the constraints and the grid on the placed layout
+early-lp: $(LP)/place.odb $(LP)/design.json
+	signoff run signoff/dsrc_compact_lp.toml --early $(LP)/place.def -j 4 --out build/signoff/early_lp
+
+scan-shift-lp: $(LP)/route.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(LP)/route.odb CHECKS=build/checks/compact_lp
+
+clock-report-lp: $(LP)/route.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(LP)/route.odb CHECKS=build/checks/compact_lp
+
+check-tm2-lp: $(LP)/dsrc.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(LP)/dsrc.gds
+
+# Four-state simulation of the spin's patched RTL
+xcheck-lp: $(REVC_XCHECK) $(LP_RTL)
+	mkdir -p build/checks/compact_lp/xcheck
+	set +e; $(call simulate,xcheck_tb,$(KIT_MODELS),$(REVC_XCHECK) $(LP_RTL)) 2>&1 \
+	    | tee build/checks/compact_lp/xcheck/xcheck.log; \
+	    scripts/sim_verdict.sh xcheck build/checks/compact_lp/xcheck/xcheck.log $${PIPESTATUS[0]}
+	grep -q "^xcheck: register 0x06 reads" build/checks/compact_lp/xcheck/xcheck.log
+
+# Spare cells of the spin, whose spare flops are clocked from an ungated leaf of their domain
+spare-report-lp: $(LP)/route.odb
+	mkdir -p build/checks/compact_lp
+	python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf --json build/checks/compact_lp/spare_report.json \
+	    --csv build/checks/compact_lp/spare_distances.csv $(LP)/route.def | tee build/checks/compact_lp/spare_report.log
+
+# Power by part and unit, register banks and memory accesses, from a finished sign-off run of the compact
+# derivative or the spin (POWER_RUN names its folder under build/signoff)
+POWER_RUN ?= dsrc_compact
+power-parts-compact: $(CMP)/route.odb
+	mkdir -p build/checks/compact
+	python3 scripts/power_parts.py build/signoff/$(POWER_RUN) $(CMP)/route.def --json build/checks/compact/power_parts.json \
+	    --banks build/checks/compact/banks.csv | tee build/checks/compact/power_parts.log
+
+POWER_RUN_LP ?= dsrc_compact_lp
+power-parts-lp: $(LP)/route.odb
+	mkdir -p build/checks/compact_lp
+	python3 scripts/power_parts.py build/signoff/$(POWER_RUN_LP) $(LP)/route.def \
+	    --json build/checks/compact_lp/power_parts.json --banks build/checks/compact_lp/banks.csv \
+	    | tee build/checks/compact_lp/power_parts.log
+
+# Hold slack of the flow's routing stage against sign-off's at the fast corner, endpoint by endpoint
+hold-margin-compact: $(CMP)/route.odb
+	mkdir -p build/checks/compact
+	$(SCENES) FLOW_INPUT_DB=$(CMP)/route.odb FLOW_GRADE_SETTINGS=flow/settings_compact.tcl \
+	    HOLD_ENDS=build/checks/compact/hold_ends.tsv $(call layout,scripts/hold_ends.tcl) > build/checks/compact/hold_ends.log 2>&1
+	python3 scripts/hold_margin.py build/checks/compact/hold_ends.tsv \
+	    build/signoff/$(POWER_RUN)/timing/func/fast_1p32V_m40C/sta.tsv | tee build/checks/compact/hold_margin.log
+
+
 # Speed grade 160 MHz, revision A at a 6.25 ns core period
 # Revision A's flow and scripts build it in its own folder, with the grade's constraints and with its settings read
 # after revision A's. make g160-STAGE runs a stage of revision A's flow for the grade, for example g160-groute.
@@ -846,7 +961,68 @@ $(FEEDS)/dsrc_compact_feeds.toml: $(CMP)/route.odb scripts/chip_feeds.py
 	python3 scripts/chip_feeds.py $(CMP)/route.def $@ "the compact derivative"
 
 feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc_feeds.toml $(FEEDS)/dsrc_160_feeds.toml \
-    $(FEEDS)/dsrc_revd_feeds.toml $(FEEDS)/dsrc_revd1_feeds.toml $(FEEDS)/dsrc_compact_feeds.toml
+    $(FEEDS)/dsrc_revd_feeds.toml $(FEEDS)/dsrc_revd1_feeds.toml $(FEEDS)/dsrc_compact_feeds.toml \
+    $(FEEDS)/dsrc_compact_lp_feeds.toml
+
+$(FEEDS)/dsrc_compact_lp_feeds.toml: $(LP)/route.odb scripts/chip_feeds.py
+	mkdir -p $(FEEDS)
+	python3 scripts/chip_feeds.py $(LP)/route.def $@ "the low-power spin"
+
+# The spin's routed layout against the compact derivative's: outline, signal pins and chip feed points
+# The memories may sit elsewhere in the spin, and the supply pins, which are the grid's straps, move with them, so
+# the supply is compared by its feed points.
+compare-compact-lp: $(CMP)/route.odb $(LP)/route.odb $(FEEDS)/dsrc_compact_feeds.toml \
+    $(FEEDS)/dsrc_compact_lp_feeds.toml
+	mkdir -p $(COMPARE)
+	python3 scripts/compare_grade.py --no-memories --signal-pins \
+	    --feeds $(FEEDS)/dsrc_compact_feeds.toml $(FEEDS)/dsrc_compact_lp_feeds.toml \
+	    $(CMP)/route.def $(LP)/route.def | tee $(COMPARE)/compare_compact_lp.log
+
+# Spin comparison with a pin moved by one database unit, a pin on another layer, a die 0.48 um narrower and a feed
+# point moved 1 um east
+# The cases are cut from the spin's routed layout and feed points, which must first match the compact derivative's,
+# and each case must fail on its own item and on no other item.
+test-compare-compact-lp: $(CMP)/route.odb $(LP)/route.odb $(FEEDS)/dsrc_compact_feeds.toml \
+    $(FEEDS)/dsrc_compact_lp_feeds.toml
+	mkdir -p $(COMPARE)/cases_compact_lp
+	python3 tests/cases/compare_compact_lp/make_cases.py $(LP)/route.def $(FEEDS)/dsrc_compact_lp_feeds.toml \
+	    $(COMPARE)/cases_compact_lp
+	@python3 scripts/compare_grade.py --no-memories --signal-pins \
+	    --feeds $(FEEDS)/dsrc_compact_feeds.toml $(FEEDS)/dsrc_compact_lp_feeds.toml \
+	    $(CMP)/route.def $(LP)/route.def > $(COMPARE)/cases_compact_lp/base.log \
+	    || { cat $(COMPARE)/cases_compact_lp/base.log; echo "compare_grade: FAIL, the spin itself differs"; exit 1; }
+	@for run in pin_moved:pin_shapes pin_layer:pin_shapes die_narrower:outline feed_moved:feeds; do \
+	    name=$${run%%:*}; item=$${run#*:}; log=$(COMPARE)/cases_compact_lp/$$name.log; \
+	    layout=$(LP)/route.def; feeds=$(FEEDS)/dsrc_compact_lp_feeds.toml; \
+	    if [ $$name = feed_moved ]; then feeds=$(COMPARE)/cases_compact_lp/feed_moved.toml; \
+	    else layout=$(COMPARE)/cases_compact_lp/$$name.def; fi; \
+	    if python3 scripts/compare_grade.py --no-memories --signal-pins --feeds $(FEEDS)/dsrc_compact_feeds.toml $$feeds \
+	        $(CMP)/route.def $$layout > $$log; then \
+	        echo "compare_grade: FAIL, the $$name case passed"; exit 1; fi; \
+	    grep "^FAIL $$item:" $$log || { echo "compare_grade: FAIL, the $$name case does not fail on $$item"; exit 1; }; \
+	    others=$$(grep -oE "^FAIL [a-z_]+" $$log | { grep -v "^FAIL $$item$$" || true; } | tr '\n' ' '); \
+	    [ -z "$$others" ] || { echo "compare_grade: FAIL, the $$name case also fails on $$others"; exit 1; }; \
+	done
+	@echo "compare-compact-lp rejects the moved pin, the pin on another layer, the narrower die and the moved feed" \
+	    "point, as it must"
+
+# Floorplan and scan targets of the spin, with its die, core and signal pins held to the compact derivative's
+# routed layout
+LP_CHECK_STAGE ?= route
+check-floorplan-compact-lp: $(LP)/$(LP_CHECK_STAGE).odb $(CMP)/route.odb
+	FLOW_REVISION=compact_lp FLOW_GRADE_SETTINGS=flow/settings_compact_lp.tcl FLOW_FLOORPLAN=$(LP)/floorplan.def \
+	    FLOW_PLACED=$(LP)/$(LP_CHECK_STAGE).def FLOW_REFERENCE=$(CMP)/route.def $(VIEWER) scripts/check_floorplan.tcl
+
+# Floorplan check on the spin's placed layout with in_data[5] moved 0.84 um up the west edge
+test-check-floorplan-compact-lp: $(LP)/place.odb $(CMP)/route.odb
+	mkdir -p $(LP)/cases
+	python3 tests/cases/floorplan/move_pin.py --pin "in_data[5]" --shift 0.84 $(LP)/place.def $(LP)/cases/pin_moved.def
+	! FLOW_REVISION=compact_lp FLOW_GRADE_SETTINGS=flow/settings_compact_lp.tcl FLOW_FLOORPLAN=$(LP)/floorplan.def \
+	    FLOW_PLACED=$(LP)/cases/pin_moved.def FLOW_REFERENCE=$(CMP)/route.def $(VIEWER) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(LP)/cases/pin_moved.log
+	grep -q "^FAIL pin_shapes: .*in_data\[5\]" $(LP)/cases/pin_moved.log
+	[ "$$(grep -c '^FAIL' $(LP)/cases/pin_moved.log)" = 1 ]
+	@echo "check-floorplan rejects the spin's moved pin, as it must"
 
 # Whole sign-off of the five revisions, the speed grade and the compact derivative, both modes at every corner, and
 # the project's own checks
@@ -856,7 +1032,7 @@ feeds: $(FEEDS)/dsrc_feeds.toml $(FEEDS)/dsrc_revb_feeds.toml $(FEEDS)/dsrc_revc
 # SIGNOFF_CORES cores. The largest measured peak is 15.84 GiB (runs.rst, section Sign-off resources), so the
 # default takes that with 10% added, 17.5 GiB a run, and keeps 4 GiB for the rest of the machine: two runs side by
 # side on 48 GiB and 15 cores.
-SIGNOFF_CONFIGS := dsrc dsrc_revc dsrc_revd dsrc_revd1 dsrc_compact dsrc_revb dsrc_160
+SIGNOFF_CONFIGS := dsrc dsrc_revc dsrc_revd dsrc_revd1 dsrc_compact dsrc_compact_lp dsrc_revb dsrc_160
 SIGNOFF_PEAK_GIB ?= 17.5
 SIGNOFF_RESERVE_GIB ?= 4
 SIGNOFF_CORES ?= 7
@@ -864,7 +1040,7 @@ SIGNOFF_JOBS ?= $(shell scripts/signoff_jobs.sh $(SIGNOFF_PEAK_GIB) $(SIGNOFF_RE
 
 signoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(REVC)/design.json $(REVC_RTL) $(G160)/dsrc.gds \
         $(G160)/design.json $(REVD)/dsrc_revd.gds $(REVD1)/dsrc_revd1.gds $(REVD1)/design.json $(REVD1)/synth/dsrc.v \
-        $(REVD1_RTL) $(CMP)/dsrc.gds feeds
+        $(REVD1_RTL) $(CMP)/dsrc.gds $(LP)/dsrc.gds $(LP)/design.json $(LP_RTL) feeds
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	mkdir -p build/signoff build/measure; \
@@ -892,10 +1068,11 @@ OWN_CHECKS := scan-shift scan-shift-revb scan-shift-revc xcheck xcheck-revc cloc
     equiv-160 scan-shift-revd scan-shift-revd1 clock-report-revd clock-report-revd1 check-floorplan-revd \
     check-floorplan-revd1 check-tm2-revd check-tm2-revd1 compare-revd compare-revd1 equiv-revd equiv-revd1 \
     spare-report-revd mask-diff-revd1 xcheck-revd1 scan-shift-compact clock-report-compact check-floorplan-compact \
-    check-tm2-compact equiv-compact spare-report-compact
+    check-tm2-compact equiv-compact spare-report-compact scan-shift-lp clock-report-lp check-floorplan-compact-lp \
+    check-tm2-lp equiv-lp spare-report-lp compare-compact-lp xcheck-lp
 
 own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
-        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds
+        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds $(LP)/dsrc.gds
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
@@ -945,7 +1122,13 @@ doc/dsrc_160_grade.png: doc/dsrc_route.png doc/dsrc_160_route.png
 	    +append -strip +dither -colors 64 PNG8:$@
 
 doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.png doc/dsrc_revd_spares.png \
-    doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png doc/dsrc_compact_revb.png doc/dsrc_compact_congestion_groute.png
+    doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png doc/dsrc_compact_revb.png doc/dsrc_compact_congestion_groute.png \
+    doc/dsrc_levels.png
+
+# Revision A, revision B and the compact derivative at one scale, for the README
+doc/dsrc_levels.png: doc/dsrc_route.png doc/dsrc_revb_route.png doc/dsrc_compact_route.png
+	convert -background white -gravity south doc/dsrc_route.png -size 40x10 xc:white doc/dsrc_revb_route.png \
+	    -size 40x10 xc:white doc/dsrc_compact_route.png +append -resize 1200x -strip +dither -colors 64 PNG8:$@
 
 # Setup slack by path class and by unit at placement, behind the tree and on global routes
 path-classes: $(OUT)/groute.odb scripts/path_classes.tcl $(LAYOUT_HOOK_FILES)
@@ -999,6 +1182,10 @@ model:
 # Testbench through the sign-off command
 bench:
 	signoff run signoff/dsrc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
+
+# Testbench on the low-power spin's patched RTL, through the sign-off command
+bench-lp: $(LP)/design.json $(LP_RTL)
+	signoff run signoff/dsrc_compact_lp.toml --only lock,design,bench -j 4 --out build/signoff/bench_lp
 
 # Patched testbench on the patched RTL of revision C, through the sign-off command and then with the internal
 # checks, whose check of a clamp in a clear's cycle needs the RTL's hierarchy
@@ -1242,7 +1429,7 @@ HANDOFF_CORNER_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_MODE=$(call handoff_mode_o
     HANDOFF_CORNER=$(call handoff_corner_of,$*) HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode_of,$*).sdc \
     HANDOFF_SPEF=$(handoff_prefix).$(HANDOFF_RC_$(call handoff_corner_of,$*)).spef
 
-.PHONY: handoff handoff-views handoff-revb handoff-revc handoff-160 handoff-revd handoff-revd1 handoff-compact check-views test-check-views
+.PHONY: handoff-lp handoff handoff-views handoff-revb handoff-revc handoff-160 handoff-revd handoff-revd1 handoff-compact check-views test-check-views
 
 # GDS that sign-off reads
 $(handoff_prefix).gds: $(HANDOFF_GDS)
@@ -1346,8 +1533,12 @@ handoff-compact: $(CMP)/dsrc.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_compact HANDOFF_DB=$(CMP)/route.odb \
 	    HANDOFF_DEF=$(CMP)/route.def HANDOFF_GDS=$(CMP)/dsrc.gds
 
+handoff-lp: $(LP)/dsrc.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_NAME=dsrc_compact_lp HANDOFF_DB=$(LP)/route.odb \
+	    HANDOFF_DEF=$(LP)/route.def HANDOFF_GDS=$(LP)/dsrc.gds
+
 handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
-        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds
+        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds $(LP)/dsrc.gds
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-revb
 	$(MAKE) --no-print-directory handoff-revc
@@ -1355,6 +1546,7 @@ handoff: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsr
 	$(MAKE) --no-print-directory handoff-revd
 	$(MAKE) --no-print-directory handoff-revd1
 	$(MAKE) --no-print-directory handoff-compact
+	$(MAKE) --no-print-directory handoff-lp
 
 # View check on copies of the views with two pins swapped in the pin order, one pin moved in the abstract and the
 # slow functional Liberty in place of the fast one

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser(description="Write a copy of design.json whose 
                                  "the patched copies in a build folder.")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--copy", help="folder that holds the patched rtl/, tb/ and model/")
+parser.add_argument("--rtl", help="folder that holds a patched rtl/ alone, in place of the design file's")
 parser.add_argument("--clock", nargs="*", default=[], metavar="PORT=NS",
                     help="new period and synthesis target of a clock, for a speed grade")
 parser.add_argument("--sdc", nargs="*", default=[], help="constraints of the variant's flow")
@@ -30,6 +31,8 @@ def moved(path):
 
 
 design["files"] = [moved(path) for path in design["files"]]
+if args.rtl:
+    design["files"] = [f"{args.rtl}/rtl/{path.rsplit('/', 1)[-1]}" for path in design["files"]]
 bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path.rstrip("/") + "/").rstrip("/") for path in bench["inc"]]

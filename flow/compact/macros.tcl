@@ -61,8 +61,10 @@ set resampler_row [with_gaps {u_coef_even u_samp_even} $resampler_gaps]
 set resampler_row_upper [with_gaps {u_coef_odd u_samp_odd} $resampler_gaps]
 
 # Stack the FIR group at the south edge, lower row mirrored so that its pins face up
+# A level that must keep the derivative's memories in place names the channels in memory_channels.
 set fir_width [expr {[place_row $fir_row $core_left $core_bottom MX] - $core_left}]
 set fir_channel [expr {max($least_channel, [unit_share {u_input u_fir}] / ($channel_density * $fir_width))}]
+if {[info exists memory_channels]} { set fir_channel [lindex $memory_channels 0] }
 set fir_upper_y [row_up [expr {$core_bottom + $memory_height + $fir_channel}]]
 place_row $fir_row_upper $core_left $fir_upper_y R0
 set fir_top [expr {$fir_upper_y + $memory_height}]
@@ -71,6 +73,7 @@ set fir_top [expr {$fir_upper_y + $memory_height}]
 set resampler_y [row_up [expr {$fir_top + $group_gap}]]
 set resampler_width [expr {[place_row $resampler_row $core_left $resampler_y MX] - $core_left}]
 set resampler_channel [expr {max($least_channel, [unit_share u_resampler] / ($channel_density * $resampler_width))}]
+if {[info exists memory_channels]} { set resampler_channel [lindex $memory_channels 1] }
 set resampler_upper_y [row_up [expr {$resampler_y + $memory_height + $resampler_channel}]]
 place_row $resampler_row_upper $core_left $resampler_upper_y R0
 set resampler_top [expr {$resampler_upper_y + $memory_height}]

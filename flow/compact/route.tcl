@@ -30,6 +30,24 @@ global_connect
 extract_for_timing $rules 0.12
 report_check_types -max_capacitance -max_slew -violators
 
+# Repair the loads that the new routes put over their limit, and route those nets once more
+# A repaired net can still come out of detailed routing longer than its global route.
+if {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out/route.drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    extract_for_timing $rules 0.12
+    report_check_types -max_capacitance -max_slew -violators
+    if {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] > 0} {
+        error "loads over their limit after the second repair"
+    }
+}
+
 # Check wires and antennas
 check_antennas -report_file $out/route.antenna.rpt
 check_placement -verbose
