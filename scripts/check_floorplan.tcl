@@ -39,8 +39,9 @@ proc um {value} {
 
 # Check utilization at the floorplan, before placement adds buffers
 # The tolerance is one point, because the core is a whole number of rows and sites. The compact derivative's
-# target is a floor, and its spares, which placement adds, count with the floorplan's cells.
-if {$revision in {A compact}} {
+# target is a floor, and its spares, which placement adds, count with the floorplan's cells. The low-power spin's
+# utilization follows from the compact derivative's die, so it is reported without a floor.
+if {$revision in {A compact compact_lp}} {
     set area 0.0
     set file [open $::env(FLOW_FLOORPLAN)]
     set inside 0
@@ -54,7 +55,7 @@ if {$revision in {A compact}} {
     }
     close $file
     set core [$block getCoreArea]
-    if {$revision eq "compact"} {
+    if {$revision in {compact compact_lp}} {
         set spare_area 0.0
         foreach inst [$block getInsts] {
             if {![string match spare_c* [$inst getName]]} continue
@@ -62,9 +63,14 @@ if {$revision in {A compact}} {
             set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
         set utilization [expr {100.0 * ($area + $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
-        verdict utilization [expr {$utilization >= 100.0 * $target_utilization}] \
-            [format "%.2f%% at the floorplan with %.0f um2 of spares, at least %.0f%%" $utilization $spare_area \
-            [expr {100.0 * $target_utilization}]]
+        if {$revision eq "compact"} {
+            verdict utilization [expr {$utilization >= 100.0 * $target_utilization}] \
+                [format "%.2f%% at the floorplan with %.0f um2 of spares, at least %.0f%%" $utilization $spare_area \
+                [expr {100.0 * $target_utilization}]]
+        } else {
+            puts [format "INFO utilization: %.2f%% at the floorplan with %.0f um2 of spares, no floor" \
+                $utilization $spare_area]
+        }
     } else {
         set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
         verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
@@ -78,11 +84,203 @@ if {$revision in {A compact}} {
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {$revision in {A compact}} {
+if {$revision in {A compact compact_lp}} {
     verdict aspect [expr {abs($width / $height - $outline_aspect) <= 0.001}] \
         [format "die %.2f x %.2f um, ratio %.4f" $width $height [expr {$width / $height}]]
 } else {
     not_applicable aspect [format "revision B keeps the width and cedes the north band, die %.2f x %.3f um" $width $height]
+}
+
+# Hold the low-power spin's die, core and signal pins to the compact derivative's routed layout
+# The reference is parsed as text, because a session holds one block.
+proc place_rect {rect origin orient} {
+    lassign $rect x0 y0 x1 y1
+    lassign $origin dx dy
+    set corners {}
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+        switch -- $orient {
+            N { set point [list $x $y] }
+            S { set point [list [expr {-$x}] [expr {-$y}]] }
+            W { set point [list [expr {-$y}] $x] }
+            E { set point [list $y [expr {-$x}]] }
+            FN { set point [list [expr {-$x}] $y] }
+            FS { set point [list $x [expr {-$y}]] }
+            FW { set point [list $y $x] }
+            FE { set point [list [expr {-$y}] [expr {-$x}]] }
+            default { reference_fault "pin orientation $orient" }
+        }
+        lappend corners [expr {[lindex $point 0] + $dx}] [expr {[lindex $point 1] + $dy}]
+    }
+    lassign $corners ax ay bx by
+    list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+}
+
+proc reference_fault {message} {
+    puts "FAIL reference: $message"
+    exit 1
+}
+
+if {$revision eq "compact_lp"} {
+    if {![info exists ::env(FLOW_REFERENCE)]} { reference_fault "FLOW_REFERENCE names no routed DEF" }
+    set reference $::env(FLOW_REFERENCE)
+    puts "Holding the die, core and signal pins to $reference"
+    if {[catch {open $reference} file]} { reference_fault $file }
+
+    # Read the reference's units, die, rows and pins
+    set reference_dbu ""
+    set reference_die ""
+    set rows {}
+    set statements {}
+    set pin_count ""
+    set section ""
+    set statement ""
+    set complete 0
+    while {[gets $file line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {$section eq ""} {
+            switch -- [lindex $words 0] {
+                UNITS { set reference_dbu [lindex $words 3] }
+                DIEAREA { set reference_die [regexp -all -inline -- {-?\d+} $line] }
+                ROW { lappend rows $words }
+                PINS { set section PINS; set pin_count [lindex $words 1] }
+            }
+            continue
+        }
+        if {[lindex $words 0] eq "END"} {
+            if {[lindex $words 1] eq "PINS"} { set complete 1 }
+            break
+        }
+        append statement " " [string map {";" " ; "} $line]
+        if {[string first ";" $line] < 0} continue
+        lappend statements [regexp -all -inline {\S+} $statement]
+        set statement ""
+    }
+    close $file
+    if {!$complete} { reference_fault "no complete PINS section in $reference" }
+    if {![string is integer -strict $reference_dbu] || [llength $reference_die] != 4 || ![llength $rows]} {
+        reference_fault "no UNITS, rectangular DIEAREA or ROW statement in $reference"
+    }
+    if {$pin_count != [llength $statements]} {
+        reference_fault "PINS declares $pin_count pins, [llength $statements] read"
+    }
+
+    # Take the core as the rows' extent, as the database does
+    lassign {} lefts bottoms rights tops
+    foreach row $rows {
+        lassign $row - - site_name x y orient
+        lassign {1 1 0 0} columns lines step_x step_y
+        if {[lindex $row 6] eq "DO"} { lassign [lrange $row 7 end] columns - lines - step_x step_y }
+        set site NULL
+        foreach lib [$db getLibs] {
+            set site [$lib findSite $site_name]
+            if {$site ne "NULL"} break
+        }
+        if {$site eq "NULL" || ![string is integer -strict $step_y]} { reference_fault "unparsed row: [join $row]" }
+        set site_width [$site getWidth]
+        set site_height [$site getHeight]
+        if {$orient in {E W FE FW}} {
+            lassign [list $site_height $site_width] site_width site_height
+        }
+        lappend lefts $x
+        lappend bottoms $y
+        lappend rights [expr {$x + ($columns - 1) * $step_x + $site_width}]
+        lappend tops [expr {$y + ($lines - 1) * $step_y + $site_height}]
+    }
+    set core_box [list [tcl::mathfunc::min {*}$lefts] [tcl::mathfunc::min {*}$bottoms] \
+        [tcl::mathfunc::max {*}$rights] [tcl::mathfunc::max {*}$tops]]
+
+    # Place the reference's signal pin shapes
+    set reference_pins [dict create]
+    foreach tokens $statements {
+        set name [lindex $tokens 1]
+        set use_index [lsearch -exact $tokens USE]
+        if {$use_index > 0 && [lindex $tokens $use_index+1] in {POWER GROUND}} continue
+        set shapes {}
+        set pending {}
+        set index 2
+        while {[lindex $tokens $index] eq "+"} {
+            set key [lindex $tokens $index+1]
+            incr index 2
+            switch -- $key {
+                NET - DIRECTION - USE { incr index }
+                SPECIAL - PORT {}
+                LAYER {
+                    set layer [lindex $tokens $index]
+                    incr index
+                    while {[lindex $tokens $index] in {MASK SPACING DESIGNRULEWIDTH}} { incr index 2 }
+                    lappend pending [list $layer [lmap offset {1 2 5 6} { lindex $tokens $index+$offset }]]
+                    incr index 8
+                }
+                PLACED - FIXED - COVER {
+                    set origin [lmap offset {1 2} { lindex $tokens $index+$offset }]
+                    set orient [lindex $tokens $index+4]
+                    foreach shape $pending {
+                        lassign $shape layer rect
+                        lappend shapes [list $layer {*}[place_rect $rect $origin $orient]]
+                    }
+                    set pending {}
+                    incr index 5
+                }
+                default { reference_fault "unparsed pin $name at + $key" }
+            }
+        }
+        if {[lindex $tokens $index] ne ";" || [llength $pending] || ![llength $shapes]} {
+            reference_fault "unparsed or unplaced pin $name"
+        }
+        dict set reference_pins $name [lsort $shapes]
+    }
+
+    # Compare the die and the core
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set die_um [lmap value $die_box { um $value }]
+    set reference_um [lmap value $reference_die { expr {$value / double($reference_dbu)} }]
+    verdict die [expr {$reference_dbu == $dbu && $die_box eq $reference_die}] \
+        [format "die (%.3f, %.3f) to (%.3f, %.3f) um, reference (%.3f, %.3f) to (%.3f, %.3f) um" \
+        {*}$die_um {*}$reference_um]
+    set core [$block getCoreArea]
+    set core_now [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set core_um [lmap value $core_now { um $value }]
+    set reference_um [lmap value $core_box { expr {$value / double($reference_dbu)} }]
+    verdict core [expr {$reference_dbu == $dbu && $core_now eq $core_box}] \
+        [format "core (%.3f, %.3f) to (%.3f, %.3f) um, reference rows (%.3f, %.3f) to (%.3f, %.3f) um" \
+        {*}$core_um {*}$reference_um]
+
+    # Compare every signal pin's layer and shape
+    set differ {}
+    set added {}
+    set first_difference ""
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        incr count
+        set shapes {}
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set shapes [lsort $shapes]
+        if {![dict exists $reference_pins $name]} {
+            lappend added $name
+        } elseif {$shapes ne [dict get $reference_pins $name]} {
+            lappend differ $name
+            if {$first_difference eq ""} {
+                set first_difference "$name [join $shapes {, }] against [join [dict get $reference_pins $name] {, }]"
+            }
+        }
+    }
+    set missing [lmap name [dict keys $reference_pins] {
+        if {[$block findBTerm $name] ne "NULL"} continue
+        set name
+    }]
+    set detail "[expr {$count - [llength $differ] - [llength $added]}] of $count signal pins equal to the reference\
+        in layer and shape, [dict size $reference_pins] in the reference"
+    foreach {group names} [list differ $differ missing $missing added $added] {
+        if {[llength $names]} { append detail ", [llength $names] $group ([join [lrange $names 0 4] {, }])" }
+    }
+    verdict pin_shapes [expr {![llength $differ] && ![llength $added] && ![llength $missing] && $count}] $detail
+    if {$first_difference ne ""} { puts "     first difference in database units: $first_difference" }
 }
 
 # Check that the north band holds no cell or memory
@@ -96,6 +294,8 @@ if {$revision eq "A"} {
         [format "%d instances above y = %.2f um %s" [llength $intruders] [um $band] [lrange $intruders 0 4]]
 } elseif {$revision eq "compact"} {
     not_applicable north_band "the compact derivative keeps no north band"
+} elseif {$revision eq "compact_lp"} {
+    not_applicable north_band "the spin keeps the compact derivative's outline, which has no north band"
 } else {
     not_applicable north_band "revision B has no north band"
 }
@@ -103,7 +303,7 @@ if {$revision eq "A"} {
 # Check pin sides, and the side pins' height
 # Revision A's limit is 0.72 of its height, so that the same pins lie in the southern 80% of revision B's edge. The
 # compact derivative's is 0.8 of its own.
-set side_top [expr {($revision in {A compact} ? $side_pin_limit : 0.8) * [$die dy]}]
+set side_top [expr {($revision in {A compact compact_lp} ? $side_pin_limit : 0.8) * [$die dy]}]
 set misplaced {}
 set high {}
 set layers {}

@@ -1,18 +1,47 @@
 #!/usr/bin/env python3
-# A speed grade's routed layout against the revision that it replaces: outline, pins and memories
+# A speed grade's or a spin's routed layout against the level that it replaces
 
 import argparse
 import os
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare_revb import MEMORY, ParseError, few, pin_shapes, read_def  # noqa: E402
+
+
+def read_feeds(path):
+    # Import the TOML reader here, so that comparisons without feed points still run on Python before 3.11
+    import tomllib
+
+    with open(path, "rb") as file:
+        table = tomllib.load(file)
+    sources = table.get("power", {}).get("sources")
+    if not isinstance(sources, dict) or not sources:
+        raise ValueError(f"no [power.sources] table in {path}")
+    points = {}
+    for net, rows in sources.items():
+        if not isinstance(rows, list) or not all(
+                isinstance(row, list) and len(row) == 3 and isinstance(row[0], str)
+                and all(isinstance(value, (int, float)) for value in row[1:]) for row in rows):
+            raise ValueError(f"{net} in {path} is not a list of [layer, x, y] points")
+        points[net] = [(row[0], round(row[1] * 1000), round(row[2] * 1000)) for row in rows]
+    return points
+
+
+def feed_text(points):
+    return [f"{layer} ({x / 1000:.3f}, {y / 1000:.3f})" for layer, x, y in points]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare a speed grade's DEF with the revision that it replaces")
     parser.add_argument("revision", help="routed DEF of the revision that the grade replaces")
     parser.add_argument("grade", help="routed DEF of the speed grade")
+    parser.add_argument("--no-memories", action="store_true", help="leave the memories' places out")
+    parser.add_argument("--signal-pins", action="store_true",
+                        help="compare the shapes of signal pins only, and leave supply pins to the feed points")
+    parser.add_argument("--feeds", nargs=2, metavar=("REFERENCE_TOML", "CANDIDATE_TOML"),
+                        help="chip feed points of both layouts, as scripts/chip_feeds.py writes them")
     args = parser.parse_args()
 
     try:
@@ -47,7 +76,11 @@ def main():
             + (f", extra {few(extra)}" if extra else ""))
     differ = []
     unplaced = []
-    for name in sorted(set(base.pins) & set(grade.pins)):
+    supply = {name for name, pin in base.pins.items() if pin["use"] in ("POWER", "GROUND")}
+    compared = set(base.pins) & set(grade.pins)
+    if args.signal_pins:
+        compared -= supply
+    for name in sorted(compared):
         first, second = pin_shapes(base.pins[name]), pin_shapes(grade.pins[name])
         if first is None or second is None:
             unplaced.append(name)
@@ -55,19 +88,47 @@ def main():
                 or base.pins[name].get("net") != grade.pins[name].get("net"):
             differ.append(name)
     signal = sum(1 for pin in base.pins.values() if pin["use"] not in ("POWER", "GROUND"))
-    verdict("pin_shapes", not differ and not unplaced,
-            f"{len(base.pins) - len(missing) - len(differ) - len(unplaced)} pins ({signal} signal, the rest supply) "
-            "equal in layer, place and size" + (f"; differ: {few(differ)}" if differ else "")
+    if args.signal_pins:
+        summary = (f"{len(compared) - len(differ) - len(unplaced)} of {len(compared)} signal pins equal in layer, "
+                   f"place and size, {len(supply)} supply pins left to the feed points")
+    else:
+        summary = (f"{len(base.pins) - len(missing) - len(differ) - len(unplaced)} pins ({signal} signal, the rest "
+                   "supply) equal in layer, place and size")
+    verdict("pin_shapes", not differ and not unplaced and (compared or not args.signal_pins),
+            summary + (f"; differ: {few(differ)}" if differ else "")
             + (f"; unplaced: {few(unplaced)}" if unplaced else ""))
 
     # Memories, which the grade's plan keeps where the revision has them
     memories = {name: value for name, value in base.components.items() if MEMORY.match(value[0])}
     grade_memories = {name: value for name, value in grade.components.items() if MEMORY.match(value[0])}
-    moved = sorted(name for name in memories if grade_memories.get(name) != memories[name])
-    stray = sorted(set(grade_memories) - set(memories))
-    verdict("memories", not moved and not stray and memories,
-            f"{len(memories)} memories, {len(moved)} moved or missing" + (f": {few(moved)}" if moved else "")
-            + (f", {len(stray)} new: {few(stray)}" if stray else ""))
+    if args.no_memories:
+        print(f"N/A  memories: {len(memories)} and {len(grade_memories)} memories, places not compared")
+    else:
+        moved = sorted(name for name in memories if grade_memories.get(name) != memories[name])
+        stray = sorted(set(grade_memories) - set(memories))
+        verdict("memories", not moved and not stray and memories,
+                f"{len(memories)} memories, {len(moved)} moved or missing" + (f": {few(moved)}" if moved else "")
+                + (f", {len(stray)} new: {few(stray)}" if stray else ""))
+
+    # Chip feed points, net by net
+    if args.feeds:
+        try:
+            sources = [read_feeds(path) for path in args.feeds]
+        except (ImportError, OSError, ValueError) as error:
+            verdict("feeds", False, f"unreadable feed points, {error}")
+        else:
+            details = []
+            faults = []
+            for net in sorted(set(sources[0]) | set(sources[1])):
+                first, second = (Counter(points.get(net, [])) for points in sources)
+                lost = sorted((first - second).elements())
+                added = sorted((second - first).elements())
+                details.append(f"{net} {sum(first.values())} and {sum(second.values())} points")
+                if lost or added or not first:
+                    faults.append(f"{net} {len(lost)} missing" + (f" ({few(feed_text(lost), 3)})" if lost else "")
+                                  + f", {len(added)} added" + (f" ({few(feed_text(added), 3)})" if added else ""))
+            verdict("feeds", bool(details) and not faults,
+                    ", ".join(details) + (f"; {'; '.join(faults)}" if faults else ", equal in layer and place"))
 
     if failed:
         print(f"compare_grade: FAIL in {', '.join(failed)}")
