@@ -120,7 +120,7 @@ grade=(
     "scan chain trace with an inverter in a chain|$run test-scan-inverter"
 )
 
-# Compact derivative through global placement, with its own checks of the placed layout
+# Compact derivative and its low-power spin through global placement, with their own checks of the placed layouts
 compact=(
     "compact derivative's configuration|signoff validate signoff/dsrc_compact.toml"
     "compact derivative through global placement|$run place-compact"
@@ -128,6 +128,12 @@ compact=(
     "equivalence of the compact derivative's placed netlist|$run equiv-compact-place"
     "compact derivative's floorplan and scan targets|$run check-floorplan-compact CMP_CHECK_STAGE=place"
     "floorplan check on the compact derivative under 65%|$run test-check-floorplan-compact"
+    "low-power spin's configuration and design file|signoff validate signoff/dsrc_compact_lp.toml && $run design-lp"
+    "low-power spin through global placement|$run lp-place"
+    "early sign-off on the spin's placed layout|$run early-lp"
+    "equivalence of the spin's placed netlist, with the gating hints|$run equiv-lp-place"
+    "spin's die, core, pins and scan targets against the compact derivative|$run check-floorplan-compact-lp LP_CHECK_STAGE=place"
+    "floorplan check on the spin with a moved pin|$run test-check-floorplan-compact-lp"
 )
 
 # Model, and the four-state checks that read its vectors
@@ -156,6 +162,8 @@ start_lane bench-revc "${revc_bench[@]}"
 revd1_bench=(
     "patched model and the revision D1 case|$run model-revd1"
     "revision D1's patched testbench on its RTL|$run bench-revd1"
+    "testbench on the spin's patched RTL|$run bench-lp"
+    "unknown outputs of the spin's patched RTL|$run xcheck-lp"
 )
 start_lane bench-revd1 "${revd1_bench[@]}"
 
