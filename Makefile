@@ -36,7 +36,7 @@ ROUTE := $(ROUTE_SCRIPT) flow/scene_report.tcl
 SCENES := FLOW_SCENES=1 FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$(OUT)
 VIEWER := openroad -no_init -exit
 
-.PHONY: power-parts-compact power-parts-lp hold-margin-compact bench-lp equiv-lp-place equiv-lp early-lp scan-shift-lp clock-report-lp check-tm2-lp xcheck-lp spare-report-lp rtl-lp design-lp
+.PHONY: test-spare-report-lp power-parts-compact power-parts-lp hold-margin-compact bench-lp equiv-lp-place equiv-lp early-lp scan-shift-lp clock-report-lp check-tm2-lp xcheck-lp spare-report-lp rtl-lp design-lp
 .PHONY: compare-compact-lp test-compare-compact-lp check-floorplan-compact-lp test-check-floorplan-compact-lp
 .PHONY: test-check-floorplan-inverter row-crossings-compact spare-report-compact test-spare-report-compact place-compact equiv-compact-place equiv-compact early-compact check-floorplan-compact test-check-floorplan-compact \
     scan-shift-compact clock-report-compact check-tm2-compact
@@ -589,7 +589,7 @@ LP_VARS := OUT=$(LP) RTL="$(LP_RTL)" SYNTH_SDC=constraints/dsrc_lp_synth.sdc SYN
     PLACE_SCRIPT=flow/compact_lp/place.tcl \
     PLACE="flow/compact_lp/place.tcl flow/compact_lp/seed.tcl $(CMP)/place.def flow/compact/capture.tcl flow/compact/spares.tcl flow/compact/regions_report.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl" \
     CTS_SCRIPT=flow/compact_lp/cts.tcl \
-    ROUTE_SCRIPT=flow/compact/route.tcl
+    ROUTE_SCRIPT=flow/compact/route.tcl ROUTE="flow/compact/route.tcl flow/compact_lp/route_eco.tcl flow/scene_report.tcl"
 
 # The spin's RTL is revision D1's with eco/lp_rtl.patch, and its design file points sign-off at that copy
 $(LP)/rtl.stamp: $(REVD1_RTL) FORCE
@@ -661,6 +661,23 @@ spare-report-lp: $(LP)/route.odb
 	mkdir -p build/checks/compact_lp
 	python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf --json build/checks/compact_lp/spare_report.json \
 	    --csv build/checks/compact_lp/spare_distances.csv $(LP)/route.def | tee build/checks/compact_lp/spare_report.log
+
+# Spare report on the spin with a spare flop on a gate's output, on a gated leaf and on a tie net
+SPARE_CLOCK_CASES_LP := build/checks/compact_lp/spare_cases
+test-spare-report-lp: $(LP)/route.odb
+	mkdir -p $(SPARE_CLOCK_CASES_LP)
+	python3 tests/cases/spare_report/make_clock_cases.py $(LP)/route.def $(SPARE_CLOCK_CASES_LP)
+	python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf $(LP)/route.def > $(SPARE_CLOCK_CASES_LP)/source.log \
+	    || { grep "^FAIL" $(SPARE_CLOCK_CASES_LP)/source.log; echo "spare_report: FAIL, the source fails"; exit 1; }
+	@for run in clock_gated:clocks clock_gated_leaf:clocks clock_tied:clocks; do \
+	    name=$${run%%:*}; item=$${run#*:}; log=$(SPARE_CLOCK_CASES_LP)/$$name.log; \
+	    if python3 scripts/spare_report.py --limit-um 300 --flop-clock leaf $(SPARE_CLOCK_CASES_LP)/$$name.def > $$log; then \
+	        echo "spare_report: FAIL, the $$name case passed"; exit 1; fi; \
+	    found=$$(grep -oE "^FAIL [a-z]+" $$log | sort -u | tr '\n' ' '); \
+	    [ "$$found" = "FAIL $$item " ] || { echo "spare_report: FAIL, the $$name case fails on $$found"; exit 1; }; \
+	    grep -A1 "^FAIL $$item:" $$log; \
+	done
+	@echo "spare-report rejects a spare flop on a gate's output, on a gated leaf and on a tie net, as it must"
 
 # Power by part and unit, register banks and memory accesses, from a finished sign-off run of the compact
 # derivative or the spin (POWER_RUN names its folder under build/signoff)
@@ -1069,7 +1086,7 @@ OWN_CHECKS := scan-shift scan-shift-revb scan-shift-revc xcheck xcheck-revc cloc
     check-floorplan-revd1 check-tm2-revd check-tm2-revd1 compare-revd compare-revd1 equiv-revd equiv-revd1 \
     spare-report-revd mask-diff-revd1 xcheck-revd1 scan-shift-compact clock-report-compact check-floorplan-compact \
     check-tm2-compact equiv-compact spare-report-compact scan-shift-lp clock-report-lp check-floorplan-compact-lp \
-    check-tm2-lp equiv-lp spare-report-lp compare-compact-lp xcheck-lp
+    check-tm2-lp equiv-lp spare-report-lp compare-compact-lp xcheck-lp test-spare-report-lp
 
 own-checks: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
         $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds $(LP)/dsrc.gds

@@ -26,6 +26,10 @@ set memory_clock_lead 0.35
 # derivative's routed layout (scripts/hold_margin.py), so the routing stage repairs every end under 0.065 ns.
 set route_hold_margin 0.065
 
+# Repair of the routed layout against sign-off's slow corner
+set route_eco_script flow/compact_lp/route_eco.tcl
+set clock_pin_slew_limit 0.16
+
 # Placement
 # Global placement starts from the compact derivative's placed registers.
 set seed_def build/compact/place.def

@@ -48,6 +48,9 @@ if {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] > 0
     }
 }
 
+# Repair the routed layout by the level's own script, where it has one
+if {[info exists route_eco_script]} { source $route_eco_script }
+
 # Check wires and antennas
 check_antennas -report_file $out/route.antenna.rpt
 check_placement -verbose
