@@ -47,6 +47,22 @@ dsrc_compact,setup_slack_ns,0.444022
 dsrc_compact,synth_cells,33513
 dsrc_compact,timed_endpoints,36927
 dsrc_compact,wire_length_um,3.02124e+06
+dsrc_compact_lp,bench_out_bits_per_kcycle,969
+dsrc_compact_lp,bench_workload_end_ns,1.68922e+06
+dsrc_compact_lp,bench_workload_start_ns,1.22846e+06
+dsrc_compact_lp,cell_area_um2,864382
+dsrc_compact_lp,core_area_um2,2.13392e+06
+dsrc_compact_lp,die_area_um2,2.19625e+06
+dsrc_compact_lp,excepted_endpoints,774
+dsrc_compact_lp,exceptions,13
+dsrc_compact_lp,hold_slack_ns,0.097866
+dsrc_compact_lp,max_delays_ns,7.272
+dsrc_compact_lp,period_ns,7.272
+dsrc_compact_lp,power_mw,22.8692
+dsrc_compact_lp,setup_slack_ns,0.431262
+dsrc_compact_lp,synth_cells,32654
+dsrc_compact_lp,timed_endpoints,37224
+dsrc_compact_lp,wire_length_um,3.1408e+06
 dsrc_revb,bench_out_bits_per_kcycle,969
 dsrc_revb,bench_workload_end_ns,1.68922e+06
 dsrc_revb,bench_workload_start_ns,1.22846e+06
