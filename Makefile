@@ -622,6 +622,16 @@ $(LP)/place.odb: $(LP_RTL) FORCE
 	$(MAKE) --no-print-directory lp-place
 endif
 
+# The spin's routed layout beside the compact's, at one scale
+ifneq ($(OUT),$(LP))
+$(LP)/route.png: $(LP)/route.odb flow/picture.tcl
+	FLOW_DEF=$(LP)/route.def FLOW_IMAGE=$@ $(VIEWER) flow/picture.tcl > $(LP)/route_picture.log 2>&1
+endif
+
+doc/dsrc_compact_lp.png: $(CMP)/route.png $(LP)/route.png
+	convert -background white -gravity south $(CMP)/route.png -size 40x10 xc:white $(LP)/route.png +append \
+	    -resize 1100x -strip +dither -colors 64 PNG8:$@
+
 # Equivalence of the spin's placed and routed netlists with its patched RTL, with synthesis's gating hints
 equiv-lp-place: $(LP_RTL)
 	$(MAKE) --no-print-directory lp-equiv
@@ -926,7 +936,7 @@ test-equiv-revb: $(OUT)/equiv_revb/passed
 # The kit's antenna deck made stricter, on the four GDS files
 # It runs outside sign-off and the own checks, because it takes about ten minutes a revision.
 antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G160)/dsrc.gds $(REVD)/dsrc_revd.gds \
-        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds
+        $(REVD1)/dsrc_revd1.gds $(CMP)/dsrc.gds $(LP)/dsrc.gds
 	@status=0; \
 	scripts/antenna_strict.sh $(OUT)/dsrc.gds dsrc build/antenna/dsrc || status=1; \
 	scripts/antenna_strict.sh $(REVB)/dsrc_revb.gds dsrc build/antenna/dsrc_revb || status=1; \
@@ -935,6 +945,7 @@ antenna-strict: $(OUT)/dsrc.gds $(REVB)/dsrc_revb.gds $(REVC)/dsrc_revc.gds $(G1
 	scripts/antenna_strict.sh $(REVD)/dsrc_revd.gds dsrc build/antenna/dsrc_revd || status=1; \
 	scripts/antenna_strict.sh $(REVD1)/dsrc_revd1.gds dsrc build/antenna/dsrc_revd1 || status=1; \
 	scripts/antenna_strict.sh $(CMP)/dsrc.gds dsrc build/antenna/dsrc_compact || status=1; \
+	scripts/antenna_strict.sh $(LP)/dsrc.gds dsrc build/antenna/dsrc_compact_lp || status=1; \
 	exit $$status
 
 # Stricter antenna check on a gate with a long Metal1 wire and no diode
@@ -1140,7 +1151,7 @@ doc/dsrc_160_grade.png: doc/dsrc_route.png doc/dsrc_160_route.png
 
 doc-pictures: doc/dsrc_revisions.png doc/dsrc_revc_eco.png doc/dsrc_160_grade.png doc/dsrc_revd_spares.png \
     doc/dsrc_revd1_fix.png doc/dsrc_revd1_fix_zoom.png doc/dsrc_compact_revb.png doc/dsrc_compact_congestion_groute.png \
-    doc/dsrc_levels.png
+    doc/dsrc_levels.png doc/dsrc_compact_lp.png
 
 # Revision A, revision B and the compact derivative at one scale, for the README
 doc/dsrc_levels.png: doc/dsrc_route.png doc/dsrc_revb_route.png doc/dsrc_compact_route.png

@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports. Rows 48 to 51 are findings 13 to 16 of a review of the plan's section on the compact derivative, against the area, floorplan, timing, clock and power budgets. Rows 52 to 71 come from a review of the specification's section Compact derivative against the requirements and those four findings alone, with the kit's views and the derivative's first floorplan, placement, clock tree and global route at hand. It worked a bus across the memory rows, the shaper loop and the memory reads at this density, the east link's budget, the clock tree's reach, the drop, the chip's TopMetal2 feed and a spare flop's clock through the plan. It reported before the layout that was signed off, and its findings changed the floorplan, the capture flops, the spare plan, the routing stage, the spare report and the plan's text.
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports. Rows 48 to 51 are findings 13 to 16 of a review of the plan's section on the compact derivative, against the area, floorplan, timing, clock and power budgets. Rows 52 to 71 come from a review of the specification's section Compact derivative against the requirements and those four findings alone, with the kit's views and the derivative's first floorplan, placement, clock tree and global route at hand. It worked a bus across the memory rows, the shaper loop and the memory reads at this density, the east link's budget, the clock tree's reach, the drop, the chip's TopMetal2 feed and a spare flop's clock through the plan. It reported before the layout that was signed off, and its findings changed the floorplan, the capture flops, the spare plan, the routing stage, the spare report and the plan's text. Rows 72 to 77 are findings 17 to 22 of a review of the plan's section on the low-power spin, for faults in operation, at mode changes and against the budgets. Rows 78 to 82 come from a review of the specification's section Low-power spin of the compact derivative against the requirements and those six findings alone, with the spin's RTL patch, scripts, layout reports and sign-off outputs at hand. It worked an inferred gate's enable at both corners, a gate in mode ``shift`` with the chains, the four-state check after reset, the memories' clock lead and hold, a removed read against stale data, the idle pattern and the delay after each start and reset, and the budget's sum through the section. It was made after the spin's first four layouts and its first sign-off run, not before the scripts as the plan intended. Its findings changed the routing stage, the hold margin, the budget and the plan's text, and its cases of the gates, shift, reset, stale data and starts held.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -441,3 +441,69 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - None: the flow pins 8 threads in every stage, as revision A's does, so runs repeat exactly.
      - The routed DEF's MD5 from two builds
      - The checkout and a copy of it gave the same routed DEF (MD5 ac7296d272f883e86373b857dd11cacc).
+   * - 72
+     - Nothing held the spin to the compact's outline and pins: the placer's pin step could move ``in_data[5]`` a few tracks, or a die of 1,660.00 by 1,323.00 um would pass the area goal and the pin sides.
+     - high
+     - ``[frozen]`` against the compact's routed layout, keeping ports, pins, pin order and outline; pins placed from the compact's pin table; the compact's memory places, grid and feed points.
+     - Sign-off's ``frozen`` and ``rebuilt`` on the spin, ``make compare-compact-lp`` and ``make check-floorplan-compact-lp`` with their failing cases
+     - ``frozen`` 4 of 4 and ``rebuilt`` pass (signoff-lp-3); the comparison and the floorplan check pass on lp-9 and fail their cases on their own items alone.
+   * - 73
+     - The memories' clock lead had 27 ps left: gates in front of 2,000 registers could move the registers' mean by 0.029 ns and the lead to 0.402 ns, or cut the memories' input hold the other way.
+     - medium
+     - The lead is set from the spin's own mean of the registers' arrival and checked at slow and fast; hold into the memories keeps 0.1 ns behind the tree.
+     - ``make clock-report-lp``, sign-off hold at fast
+     - Lead 0.349 ns at slow and 0.144 ns at fast against 0.4 (lp-9); sign-off's ``clocks`` passes; hold +0.098 ns at fast (signoff-lp-3).
+   * - 74
+     - The levers had no budget, and lowering a memory's select where no read is asserted saves nothing.
+     - medium
+     - A budget table from the compact's power by instance and the workload's activity, the memory lever counting reads against captured reads.
+     - ``scripts/power_parts.py`` on the compact's and the spin's sign-off runs, the run record
+     - Budget 3.15 mW against 2.57; measured 2.79 mW (compact signoff-compact-2 to signoff-lp-3). Every read is captured, so the memory lever is 0.
+   * - 75
+     - The 65% floor cannot hold in a fixed die once gating removes enable multiplexers.
+     - low
+     - The spin's floorplan check holds die, core and pins to the compact's exactly and reports the utilization without a floor.
+     - ``make check-floorplan-compact-lp``, its moved-pin case
+     - 65.02% reported, 12 of 12 targets hold; the moved pin fails ``pin_shapes`` alone (lp-9).
+   * - 76
+     - 23.1 mW is not 10% under 25.66 mW: a spin at 23.10 mW would pass at 9.98%.
+     - low
+     - Locked goal ``power_mw`` at most 23.09.
+     - Sign-off's ``goals`` on the spin
+     - 22.87 mW (signoff-lp-3).
+   * - 77
+     - Giving the ring region its flops does not bring the shaper into the band, which needs about seven times the idle area.
+     - low
+     - The region takes its flops, sized from their area at 60%; the plan no longer claims a shorter shaper loop.
+     - The region report and the shaper loop's slack by path class in the run record
+     - Region of 935 cells at 61% of its rows; the loop's slack by stage is in ``runs/compact_lp_first.rst``.
+   * - 78
+     - The region moved the loader's held access copy north, 77 nets to the FIR's and resampler's copies grew from 5,989 to 22,290 um, and one buffer drove 302.8 fF against 300 at the slow corner; the flow's report showed it and went on.
+     - high
+     - The routing stage repairs loads over their limit once more after the last route and stops if any is left. The copy stays in the region: kept out, it re-placed the loader and the clock tree drew 0.54 mW more (run lp-6).
+     - Sign-off's ``electrical`` at slow in both modes
+     - signoff-lp-1 failed by 2.8 fF; signoff-lp-3 passes ``electrical``, 19 of 19.
+   * - 79
+     - The routing stage repaired hold to 0.03 ns, under the 0.065 ns that the measured difference between the flow and sign-off asks for, and hold read +0.021 ns at sign-off.
+     - medium
+     - The routing stage repairs hold to 0.065 ns; the clock stage keeps 0.1 ns for the memories' inputs.
+     - Sign-off hold at fast in both modes, ``make hold-margin-compact``
+     - Hold +0.098 ns at fast in both modes (signoff-lp-3), against +0.021 ns in signoff-lp-1.
+   * - 80
+     - The budget did not add up: gates counted at 2 uW each where the section gives 6, the measured column summed to 2.34 mW, and the write buses' switching had no row.
+     - medium
+     - Rows reworked from the section's own per-flop and per-gate figures, a row for the buses' drivers, and the measured column from the power runs.
+     - The run record's power by part for each run
+     - Budget 3.15 mW, measured 2.79 mW, the difference explained in the specification's budget.
+   * - 81
+     - The shaper loop's setup slack fell from 0.444 to 0.077 ns, from one ``o21ai_1`` driving 95 fF to a cell 144 um away.
+     - medium
+     - The routed layout is repaired against sign-off's slow corner with its added capacitance, and the loop's slack is recorded at each stage.
+     - Sign-off setup at slow, ``make path-classes`` on the spin
+     - signoff-lp-2 failed by 0.076 ns on the loop; the routed layout's repair found -0.352 ns with the added capacitance and left +0.215; signoff-lp-3 reads +0.431 ns.
+   * - 82
+     - The section cited the four-state check and the clock report, which had no output, and named no test of the gated flops in shift.
+     - low
+     - The checks were run on the routed layout and the section names ``make scan-shift-lp``.
+     - ``make xcheck-lp``, ``make scan-shift-lp``, ``make clock-report-lp``
+     - All pass on lp-9: 8 chains shift, no control output unknown after reset, clock report passes at both corners in both modes.

@@ -3,7 +3,7 @@ Gloxinia-DSRC integration notes
 
 Gloxinia-DSRC is a flat hard block in IHP SG13G2 that converts eight DSD streams between the 44.1 kHz and 48 kHz families. In the chip it is placed between the serial input port on its west side and the DAC-side output port on its east side, with the host audio interface to the north. Its behaviour at the ports and registers is given in Gloxinia-DSRC interface, and how it is built is given in Gloxinia-DSRC specification.
 
-Five revisions, a speed grade and a compact derivative ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps. Revision C (``dsrc_revc``) has revision B's outline, pins, SRAMs and grid, and adds a sticky overload flag for each channel, read at ring address 0x06 (section Revision C). Revision D (``dsrc_revd``) is revision C with spare cells, for the next stepping's base masks, and revision D1 (``dsrc_revd1``) is its first metal stepping (section Revisions D and D1). The compact derivative (``dsrc_compact``) has revision D1's function in a smaller outline of its own, for the smaller product of the chip family (section Compact derivative).
+Five revisions, a speed grade, a compact derivative and its low-power spin ship. Revision A is the block as first built. Revision B (``dsrc_revb``) is for the chip's next stepping, in which the north neighbour grows into the northern tenth of the block's height. Revision B is made by a script on revision A's routed layout, so both have the same netlist, the same SRAM placement and the same west, east and south pins. They differ only in height, in the position of the north pins and in the length of the supply straps. Revision C (``dsrc_revc``) has revision B's outline, pins, SRAMs and grid, and adds a sticky overload flag for each channel, read at ring address 0x06 (section Revision C). Revision D (``dsrc_revd``) is revision C with spare cells, for the next stepping's base masks, and revision D1 (``dsrc_revd1``) is its first metal stepping (section Revisions D and D1). The compact derivative (``dsrc_compact``) has revision D1's function in a smaller outline of its own, for the smaller product of the chip family (section Compact derivative), and its low-power spin (``dsrc_compact_lp``) drops into the compact's place at 10% less power (section Low-power spin).
 
 Note that the cell is named ``dsrc`` in every revision, in the DEF, the GDS, the LEF and the Liberty. Only the file names and Liberty library names of revisions B and C carry ``dsrc_revb`` and ``dsrc_revc``. A chip can therefore hold one revision but not two.
 
@@ -253,6 +253,58 @@ What differs from revision D1 for the chip:
 * the clock trees, whose insertion delays and skew are in the clock report (``make clock-report-compact``), and the port timing in the Liberty views.
 
 The hand-off views are the set ``build/handoff/dsrc_compact`` (``make handoff-compact``). The cell is named ``dsrc`` in it too.
+
+
+Low-power spin
+--------------
+
+The low-power spin ``dsrc_compact_lp`` is for the product that takes the compact derivative at 10% less power. It has revision D1's function and register map, so ``REVISION`` reads 0x02 and every register, mode, delay and throughput figure of Gloxinia-DSRC interface holds as for revision D1 and the compact derivative. It drops into the compact derivative's place: nothing differs at the boundary.
+
+.. list-table:: The spin against the compact derivative at the boundary
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Spin
+   * - Die, core
+     - The compact's, 1656.90 x 1325.52 um with the core at x 10.08 to 1,646.40 um and y 11.34 to 1,315.44 um
+   * - Pins
+     - Every signal pin at the compact's place, on its layer and with its shape, in the same order (``dsrc_compact_lp.pins.csv`` equals ``dsrc_compact.pins.csv`` but for its title line)
+   * - SRAMs, grid and supply pins
+     - The compact's SRAM places and grid, so the TopMetal1 supply straps are the compact's
+   * - Feed points
+     - The compact's 295 VDD and 294 VSS points (``signoff/dsrc_compact_lp_feeds.toml``)
+   * - Ports, clocks, resets, scan ports
+     - As the compact's, with the same constraints and budgets
+
+What differs for the chip is inside: the clock gates (179 against 80), the scan chains' order, the clock trees' insertion delays and skew (``make clock-report-lp``), the port timing in the Liberty views, and the power.
+
+.. list-table:: Power on the workload by part, typical corner (mW, ``scripts/power_parts.py``)
+   :header-rows: 1
+
+   * - Part
+     - Compact derivative (signoff-compact-2)
+     - Low-power spin (signoff-lp-3)
+   * - Registers
+     - 10.874
+     - 8.253
+   * - SRAMs
+     - 6.722
+     - 6.722
+   * - Clock trees
+     - 4.563
+     - 4.283
+   * - Clock gates
+     - 0.171
+     - 0.326
+   * - Other logic
+     - 3.333
+     - 3.286
+   * - Total
+     - 25.663
+     - 22.869
+
+The hand-off views are the set ``build/handoff/dsrc_compact_lp`` (``make handoff-lp``). The cell is named ``dsrc`` in it too.
 
 
 Supply and the chip's TopMetal2 grid
@@ -566,47 +618,110 @@ Power
 
 Sign-off computes the power at the typical corner (1.2 V, 25 C) in mode ``func``, with the activity of the testbench's workload run (``test=workload``, seed 1). That run holds the input valid and the output ready, so the burst engine runs at its full capacity (969 output bits per 1,000 cycles against the 715 that eight channels of DSD256 need). The figure is therefore expected to be above what eight channels of DSD256 at their own rate draw.
 
-.. list-table:: Power on the workload run, typical corner
+.. list-table:: Power on the workload run, typical corner (mW)
    :header-rows: 1
 
    * - Part
-     - Revision A, signoff-3 (mW)
-     - Revision B, signoff-revb-2 (mW)
-     - Speed grade, signoff-160-2, at 6.25 ns (mW)
+     - Revision A, signoff-3
+     - Revision B, signoff-revb-2
+     - Speed grade, signoff-160-2, at 6.25 ns
+     - Revision D, signoff-revd-2
+     - Compact derivative, signoff-compact-2
+     - Low-power spin, signoff-lp-3
    * - Total
      - 24.18
      - 24.18
      - 26.46
+     - 24.29
+     - 25.66
+     - 22.87
    * - Internal
      - 19.42
      - 19.42
      - 21.36
+     - 19.50
+     - 20.06
+     - 17.36
    * - Switching
      - 4.75
      - 4.75
      - 5.09
+     - 4.78
+     - 5.59
+     - 5.49
    * - Leakage
      - 0.012
      - 0.012
      - 0.012
+     - 0.012
+     - 0.012
+     - 0.013
    * - Registers
      - 10.28
      - 10.28
      - 11.43
+     - 10.36
+     - 10.87
+     - 8.25
    * - SRAMs
      - 6.73
      - 6.73
      - 7.11
-   * - Clock trees
+     - 6.73
+     - 6.72
+     - 6.72
+   * - Clock trees and gates
      - 4.47
      - 4.47
      - 5.14
+     - 4.50
+     - 4.73
+     - 4.61
    * - Other logic
      - 2.70
      - 2.70
      - 2.78
+     - 2.70
+     - 3.33
+     - 3.29
 
-The parts of each set add up to the total. The activity comes from a simulation without cell delays, so glitch power is left out. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. The speed grade's workload runs at 6.25 ns. It took 1.614 ms against revision A's 1.690 ms, only 4.5% shorter, because part of it runs on the 40 ns ring clock, and its energy was 4.5% higher (42.7 uJ), so its power is 9% above revision A's and not the 16% of the clock ratio. A chip that runs the block at full rate for longer should scale revision A's core power by the clock ratio instead. Power at the slow and fast corners has not been computed.
+.. list-table:: Power by unit on the workload run, typical corner (mW, ``scripts/power_parts.py``)
+   :header-rows: 1
+
+   * - Unit
+     - Revision D, signoff-revd-2
+     - Compact derivative, signoff-compact-2
+     - Low-power spin, signoff-lp-3
+   * - Resampler
+     - 11.27
+     - 11.81
+     - 11.16
+   * - FIR and tables
+     - 4.56
+     - 4.34
+     - 4.10
+   * - Noise shaper
+     - 3.44
+     - 4.15
+     - 3.25
+   * - CIC interpolator
+     - 1.54
+     - 1.55
+     - 1.26
+   * - Input and history
+     - 1.60
+     - 1.49
+     - 1.25
+   * - Loader, output, burst engine, ring node, resets
+     - 1.89
+     - 1.74
+     - 1.35
+   * - Spares
+     - 0
+     - 0.57
+     - 0.49
+
+The parts of each set add up to the total, and ``scripts/power_parts.py`` splits sign-off's power by instance into them, with the clock gates counted with the trees here. Cells that the flow adds count with the unit that they drive. The activity comes from a simulation without cell delays, so glitch power is left out. Revision D's spares draw nothing, since their clocks are tied, while each of the compact derivative's 49 spare flops is clocked from a leaf of the tree. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. The speed grade's workload runs at 6.25 ns. It took 1.614 ms against revision A's 1.690 ms, only 4.5% shorter, because part of it runs on the 40 ns ring clock, and its energy was 4.5% higher (42.7 uJ), so its power is 9% above revision A's and not the 16% of the clock ratio. A chip that runs the block at full rate for longer should scale revision A's core power by the clock ratio instead. Power at the slow and fast corners has not been computed.
 
 
 Hand-off views
@@ -660,9 +775,9 @@ The seven sets of views are built, and the view check passes on each with 8 of 8
 What was run
 ------------
 
-The five revisions, the speed grade and the compact derivative went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``). Revision D's run signoff-revd-1 passed every check but ``record``, and signoff-revd-2 recorded its row and passed. Revision D1's first run stopped on its bench configuration, and signoff-revd1-1 recorded its row and passed (``runs/revd_first.rst``). The compact derivative's first run, signoff-compact-1, failed on setup in the noise shaper's loop on a layout routed without the last repair, and signoff-compact-2 recorded its row and passed on the layout of run compact-25 (``runs/compact_first.rst``).
+The five revisions, the speed grade, the compact derivative and its low-power spin went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``). Revision D's run signoff-revd-1 passed every check but ``record``, and signoff-revd-2 recorded its row and passed. Revision D1's first run stopped on its bench configuration, and signoff-revd1-1 recorded its row and passed (``runs/revd_first.rst``). The compact derivative's first run, signoff-compact-1, failed on setup in the noise shaper's loop on a layout routed without the last repair, and signoff-compact-2 recorded its row and passed on the layout of run compact-25 (``runs/compact_first.rst``). The low-power spin's first run, signoff-lp-1, failed ``electrical`` by one buffer's load, and signoff-lp-2 failed setup in the shaper loop and the clock slew at one register; signoff-lp-3 recorded its row and passed on the layout of run lp-9 (``runs/compact_lp_first.rst``).
 
-.. list-table:: Sign-off of the five revisions, the speed grade and the compact derivative
+.. list-table:: Sign-off of the five revisions, the speed grade, the compact derivative and its low-power spin
    :header-rows: 1
 
    * - Figure
@@ -673,6 +788,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - Revision D (signoff-revd-2)
      - Revision D1 (signoff-revd1-1)
      - Compact derivative (signoff-compact-2)
+     - Low-power spin (signoff-lp-3)
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 31 checks passed
@@ -681,6 +797,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
    * - Worst setup or recovery slack, slow corner
      - +0.779 ns (recovery, setup alone +0.982 ns)
      - +0.779 ns
@@ -689,6 +806,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - +0.760 ns
      - +0.760 ns
      - +0.444 ns (setup, recovery +3.139 ns)
+     - +0.431 ns (setup, recovery +1.910 ns)
    * - Hold slack, fast corner
      - +0.031 ns
      - +0.031 ns
@@ -697,6 +815,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - +0.032 ns
      - +0.032 ns
      - +0.085 ns
+     - +0.098 ns
    * - DRC, LVS, antennas
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
@@ -705,6 +824,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
+     - clean
    * - Static drop
      - 0.089% on ``VDD``
      - 0.089% on ``VDD``
@@ -713,6 +833,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - 0.089% on ``VDD``
      - 0.089% on ``VDD``
      - 0.072% on ``VSS``
+     - 0.077%
    * - Power on the workload
      - 24.18 mW
      - 24.18 mW
@@ -721,6 +842,7 @@ The five revisions, the speed grade and the compact derivative went through the 
      - 24.29 mW
      - 24.30 mW
      - 25.66 mW
+     - 22.87 mW
    * - Standard cells moved against the revision before
      -
      - 0
@@ -729,10 +851,11 @@ The five revisions, the speed grade and the compact derivative went through the 
      - 0, with 836 spares added
      - 0, none added, 30 nets rerouted
      - its own placement and outline
+     - its own placement, in the compact's outline and pins
 
-The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL), and for revisions D and D1 ``make compare-revd`` and ``compare-revd1``, ``make equiv-revd`` (revision D's netlist proved equal to revision C's patched RTL) and ``make equiv-revd1`` (revision D1's proved equal to its patched RTL), ``make spare-report-revd``, ``make mask-diff-revd1``, ``make xcheck-revd1``, and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-revd`` and ``-revd1`` forms, and for the compact derivative ``make equiv-compact`` (its routed netlist proved equal to revision D1's patched RTL), ``make spare-report-compact`` and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-compact`` forms.
+The project's own checks were run on the same layouts: ``make compare-revb`` and ``make compare-revc`` (pins, outline, SRAMs and cells of each revision against the one before), ``make equiv-revb`` (revision B's netlist proved equal to revision A's) and ``make equiv-revc`` (revision C's netlist proved equal to the patched RTL), ``make check-tm2`` with its ``-revb``, ``-revc`` and ``-160`` forms, ``make scan-shift`` and ``make clock-report`` with the same forms, ``make xcheck-revc`` on the patched RTL, for the speed grade ``make compare-160`` (outline, pins and memories against revision A), ``make check-floorplan-160`` and ``make equiv-160`` (its placed netlist proved equal to the RTL), and for revisions D and D1 ``make compare-revd`` and ``compare-revd1``, ``make equiv-revd`` (revision D's netlist proved equal to revision C's patched RTL) and ``make equiv-revd1`` (revision D1's proved equal to its patched RTL), ``make spare-report-revd``, ``make mask-diff-revd1``, ``make xcheck-revd1``, and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-revd`` and ``-revd1`` forms, for the compact derivative ``make equiv-compact`` (its routed netlist proved equal to revision D1's patched RTL), ``make spare-report-compact`` and the scan shift, clock report, floorplan and TopMetal2 checks in their ``-compact`` forms, and for the low-power spin ``make equiv-lp`` (its routed netlist proved equal to its patched RTL with synthesis's gating hints), ``make compare-compact-lp`` (outline, signal pins and feed points against the compact), ``make check-floorplan-compact-lp``, ``make spare-report-lp``, ``make xcheck-lp`` and the scan shift, clock report and TopMetal2 checks in their ``-lp`` forms.
 
-The following were not run on any revision, on the speed grade or on the compact derivative:
+The following were not run on any revision, on the speed grade, on the compact derivative or on its spin:
 
 * metal fill and the kit's density rules
 * a drop analysis fed from bump or pad positions, and the drop of the chip's TopMetal2 grid

@@ -350,6 +350,51 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - 25.66 mW, drop 0.072%, peak 12.5 GiB
+   * - lp-1 to lp-8 (``compact_lp_first.rst``)
+     - 4dca3a0 and copies of the checkout
+     - the low-power spin: gates, seed, memories, RTL patch, region, hold margin, tree buffers
+     - -1.94 after global-route repair (lp-1) to +0.610 routed
+     - -
+     - +0.040 to +0.105 fast, flow
+     - 391 to 1,892 tracks
+     - 0 where routed
+     - 25.417 to 22.781 mW by sign-off's power check alone
+   * - lp-9 (``compact_lp_first.rst``)
+     - cea6e8c
+     - the spin routed, repaired against sign-off's slow corner and streamed
+     - +0.444 flow
+     - 0
+     - +0.091 fast, flow
+     - 867 tracks on 433 edges
+     - 0
+     - 2,196,254 um2, 65.02% at the floorplan, 71.1% routed
+   * - signoff-lp-1 (``compact_lp_first.rst``)
+     - lp-4 layout
+     - whole sign-off with ``--record``, FAIL on electrical (row not kept)
+     - +0.077
+     - 0
+     - +0.021 fast
+     - -
+     - 0
+     - 23.05 mW, 30 of 31 checks passed, peak 14.1 GiB
+   * - signoff-lp-2 (``compact_lp_first.rst``)
+     - lp-8 layout
+     - whole sign-off, FAIL on slack and clocks, stopped in DRC and mutants
+     - -0.076
+     - -0.33
+     - -
+     - -
+     - -
+     - 22.79 mW
+   * - signoff-lp-3 (``compact_lp_first.rst``)
+     - cea6e8c layout
+     - whole sign-off with ``--record``, PASS
+     - +0.431
+     - 0
+     - +0.098 fast
+     - -
+     - 0
+     - 22.87 mW, drop 0.077%, peak 13.3 GiB
    * - release-5, release 1.3 (``release_1_3.rst``)
      - 72a0e92, clean clone
      - make signoff with the release bars on the five revisions and the speed grade, two side by side, and make handoff, PASS
@@ -428,6 +473,18 @@ the peak is an upper bound. ``make signoff`` measures every run into ``build/mea
      - 2,325 s
      - 5.64
      - 12.5 GiB
+   * - signoff-lp-1 (low-power spin)
+     - the spin's flow runs and power checks in a copy of the checkout
+     - 7
+     - 2,132 s
+     - 5.46
+     - 14.1 GiB
+   * - signoff-lp-3 (low-power spin)
+     - the spin's own checks and its testbench
+     - 7
+     - 2,145 s
+     - 5.87
+     - 13.3 GiB
    * - the six runs of ``make signoff`` in a clean clone of 48f949e (a check of release 1.3, 9,141 s in all)
      - one other of them
      - 7
