@@ -186,7 +186,8 @@ def main():
         bank["changes"] += change
         bank["power_mw"] += watts * 1e3
         gate = gate_of_net.get(pin_net.get((instance, "CLK")))
-        bank["gate"].add("inferred" if gate and "clockgate$" in gate else ("RTL" if gate else "none"))
+        # The RTL's gates are the cells of its clock_gate wrapper, named u_cell
+        bank["gate"].add("RTL" if gate and gate.endswith(".u_cell") else ("inferred" if gate else "none"))
 
     # Memories: accessed, read and written cycles, and reads that a capture register takes
     memories = {}

@@ -1,15 +1,16 @@
 # Test enables of the inferred clock gates
 
 # Join the test enable of each gate that synthesis inferred to scan_en
-# Synthesis ties these low, while the gates of the RTL have theirs on scan_en. In shift mode every gate must pass
-# the clock, so that the chains shift through the gated flops.
+# The RTL's gates are the cells of the clock_gate wrapper, named u_cell, and have their test enables on scan_en.
+# Synthesis ties the test enables of the gates that it infers low. In shift mode every gate must pass the clock,
+# so that the chains shift through the gated flops.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set inferred 0
 set joined 0
 set loose {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-    if {![string match {*clockgate$*} [$inst getName]]} continue
+    if {[string match {*.u_cell} [$inst getName]]} continue
     incr inferred
     set pin [$inst findITerm SCE]
     set net [$pin getNet]
