@@ -769,7 +769,7 @@ Note these points when you use them:
 * In the SDC files each port delay names, as its reference pin, the clock pin of the register nearest the mean clock arrival at the slow corner. They need nothing beyond standard SDC.
 * No scan description is handed off (section Scan).
 
-The seven sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in revisions A to C, 1.86 ps in revisions D and D1, 2.03 ps in the speed grade and 4.87 ps in the compact derivative. Each timing view is written in a session of its own, with one corner loaded, so that the fast view keeps the fast corner's delays.
+The eight sets of views are built, and the view check passes on each with 8 of 8 checks. The largest difference between the Liberty and the flat timing is 1.87 ps in revisions A to C, 1.86 ps in revisions D and D1, 2.03 ps in the speed grade, 4.87 ps in the compact derivative and 2.82 ps in its low-power spin. Each timing view is written in a session of its own, with one corner loaded, so that the fast view keeps the fast corner's delays.
 
 
 What was run
