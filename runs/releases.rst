@@ -79,7 +79,11 @@ It builds revision D on revision C's layout and runs the spare report, revision 
 comparison, equivalence with its patched RTL, mask list and scan shift, and revision D1's patched model and
 testbench. It builds the compact derivative through global placement with its stage checks, runs its early
 sign-off, proves its placed netlist equal to revision D1's patched RTL and runs its floorplan check with the
-failing case under 65%. It ends with the hand-off views of the six released sets and the mask list's cases.
+failing case under 65%. It builds the low-power spin through global placement with its stage checks, runs its
+early sign-off, proves its placed netlist equal to its patched RTL with synthesis's gating hints, runs its floorplan
+check against the compact's die, core and pins with the moved-pin case, the testbench on its patched RTL through the
+sign-off command and its four-state check. It ends with the hand-off views of six of the released sets and the mask
+list's cases.
 Each own check runs with its failing case. Independent steps run side by side in lanes at fixed thread counts
 (``scripts/ci.sh``), and the output ends with a line ``N passed, N failed``.
 
@@ -105,13 +109,20 @@ Each own check runs with its failing case. Independent steps run side by side in
      - 1,098 s
      - an otherwise idle machine, within the aim of 20 minutes, with the mask list's cases the longest lane (722 s
        from 376 s on) and the compact derivative's lane taking 148 s
+   * - 7d77ab8, clean clone, with the low-power spin
+     - 74 passed
+     - 1,064 s
+     - an otherwise idle machine, within the aim of 20 minutes, with the mask list's cases the longest lane (693 s
+       from 371 s on); the compact lane, with the spin, took 421 s, of it 128 s for the spin's floorplan check,
+       which routes the compact derivative for its reference
 
 CI does not run the whole sign-off of any layout (routing, parasitics, timing at every corner, DRC, LVS, drop,
 gate-level simulation and the record), the speed grade's testbench at 6.25 ns, the own checks on the grade's
 routed layout (scan shift, clock report, floorplan check, TopMetal2 and equivalence), revision D's equivalence,
 scan, clock and floorplan checks, revision D1's clock, floorplan and TopMetal2 checks, the compact derivative's
 routing and its checks of the routed layout (scan shift, clock report, floorplan check, TopMetal2, equivalence
-and spare report, with the spare report's failing cases), or revision D1's testbench on broken RTL copies
+and spare report, with the spare report's failing cases), the spin's routing and its checks of the routed layout
+(the same and the comparison with the compact), or revision D1's testbench on broken RTL copies
 (``make test-bench-revd1``, about 40 minutes). ``make signoff`` runs them, but for the last and the spare
 report's cases (``make test-spare-report-compact``), which neither command runs.
 
