@@ -255,7 +255,21 @@ foreach line [split $text \n] {
     }
 }
 if {!$slew_limited} {
-    progress "$sdc_file sets no set_max_transition -clock_path, so the clock slew is not checked here"
+    progress "$sdc_file sets no set_max_transition -clock_path, so the clock slew is reported and not checked here"
+    foreach clock_name $clock_names {
+        set worst 0.0
+        set worst_pin ""
+        set pins [dict get $network($clock_name) pins]
+        dict for {pin_name pin} [dict get $network($clock_name) sinks] { lappend pins $pin }
+        foreach pin $pins {
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        lappend slew_rows [list $clock_name [llength $pins] $worst "-" "-" $worst_pin]
+    }
 }
 
 # Utilization of the core, fill and decap cells left out
@@ -295,9 +309,10 @@ foreach row $rows {
 }
 if {[llength $slew_rows]} {
     puts $file ""
-    puts $file [format "%-9s %10s %10s %10s %6s" Clock "Tree pins" "Worst ns" "Limit ns" Over]
+    puts $file [format "%-9s %10s %10s %10s %6s  %s" Clock "Tree pins" "Worst ns" "Limit ns" Over "Worst pin"]
     foreach row $slew_rows {
-        puts $file [format "%-9s %10d %10.3f %10.3f %6d" {*}$row]
+        lassign $row name count worst limit over worst_pin
+        puts $file [format "%-9s %10d %10.3f %10s %6s  %s" $name $count $worst $limit $over $worst_pin]
     }
 }
 puts $file ""
