@@ -217,7 +217,9 @@ signoff-lp-3 gave SIGNOFF PASS on lp-9 (``doc/signoff_excerpts/signoff-lp-3.txt`
 hold +0.098 ns, clock slew at most 69 ps, drop 0.077%, 31 checks passed. The own checks pass on the same layout:
 the scan shift through all 8 chains, the clock report at both corners in both modes, the floorplan check (12 of 12,
 and its moved-pin case), the comparison with the compact (and its four cases), TopMetal2, the spare report and its
-clock cases, the equivalence of the placed and routed netlists with the patched RTL, and the four-state check.
+clock cases, the equivalence of the placed and routed netlists with the patched RTL, and the four-state check. The
+kit's antenna deck, made stricter as its notes describe, finds no marker in the spin's GDS (run antenna-6,
+1,036 s).
 
 .. image:: ../doc/dsrc_compact_lp.png
 

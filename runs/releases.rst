@@ -163,7 +163,8 @@ checks run after the last one ends, so no flow run overlaps them. Each run's tim
      - 9.9 to 12.0 GiB
 
 The kit's antenna deck, made stricter as its notes describe (``make antenna-strict``), took 1,322 s on the
-compact derivative's GDS (run antenna-5).
+compact derivative's GDS (run antenna-5) and 1,036 s on the low-power spin's (run antenna-6), with no marker in
+either.
 
 Measured results in full
 ------------------------
