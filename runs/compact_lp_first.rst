@@ -362,6 +362,8 @@ Not run or not checked
   layout by sign-off's power check alone, which takes about 4 minutes.
 * The review of the specification's section was made after the spin's first four layouts and its first sign-off,
   not before the scripts.
+* Setup by path class was measured on the final placement, tree and global routes only, not for every run, and hold
+  was not split by path class; the runs were judged by the flow's stage reports and sign-off's figures.
 * The clock tree's power moves by up to 0.54 mW between layouts whose registers are placed alike, with the tree
   builder's choice of buffers (runs lp-5 and lp-6). The spin's 0.22 mW below the goal rests on lp-9's tree.
 * The plan's aim of tree levels and insertion delay no higher than the compact's is not met: two levels more, and
