@@ -53,6 +53,14 @@ Release history
        seven configurations, two side by side, in 7,243 s, the 44 own checks passing, every hand-off view built
        and checked, the six routed DEFs of release 1.3 equal to its own byte for byte and the compact
        derivative's equal to run compact-25's
+   * - 1.5
+     - f809a32
+     - adds the low-power spin of the compact derivative
+     - release-7 (``release_1_5.rst``)
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``, SIGNOFF PASS with the release bars on the
+       eight configurations, two side by side, in 7,708 s, the 53 own checks passing, every hand-off view built
+       and checked, the seven routed DEFs of release 1.4 equal to its own byte for byte and the spin's equal to
+       run lp-9's
 
 From release 1.3 on, the sign-off runs of ``make signoff`` are the release runs, so no separate ``signoff run
 --release`` follows. To check release 1.3 without the release bars, a later clean clone of commit 48f949e ran
@@ -161,6 +169,10 @@ checks run after the last one ends, so no flow run overlaps them. Each run's tim
      - 7,243 s
      - 21 to 29 minutes
      - 9.9 to 12.0 GiB
+   * - Eight levels of release 1.5, run release-7, with the release bars, two side by side
+     - 7,708 s
+     - 21 to 29 minutes
+     - 9.6 to 14.5 GiB
 
 The kit's antenna deck, made stricter as its notes describe (``make antenna-strict``), took 1,322 s on the
 compact derivative's GDS (run antenna-5) and 1,036 s on the low-power spin's (run antenna-6), with no marker in

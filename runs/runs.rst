@@ -413,6 +413,15 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - six routed DEFs as in release 1.3, the compact derivative's as in compact-25; own checks 44 of 44
+   * - release-7, release 1.5 (``release_1_5.rst``)
+     - f809a32, clean clone
+     - make signoff with the release bars on the eight levels, two side by side, and make handoff, PASS, 7,708 s
+     - +0.779 (A, B), +0.762 (C), +0.760 (D, D1), +0.444 (compact), +0.431 (spin), +0.309 at 6.25 ns (grade)
+     - 0
+     - +0.0313 (A, B), +0.0316 (C), +0.0318 (D, D1), +0.085 (compact), +0.098 (spin), +0.0587 (grade), fast
+     - -
+     - 0
+     - seven routed DEFs as in release 1.4, the spin's as in lp-9; own checks 53 of 53
 
 Sign-off resources
 ------------------
@@ -497,6 +506,12 @@ the peak is an upper bound. ``make signoff`` measures every run into ``build/mea
      - 3,607 s and 3,172 s
      - 4.92 and 5.83
      - 13.8 and 14.5 GiB
+   * - the eight runs of release-7 (release bars)
+     - one other of them
+     - 7
+     - 1,233 to 1,739 s
+     - 5.41 to 6.59
+     - 9.6 to 14.5 GiB
    * - the seven runs of release-6 (release bars)
      - one other of them
      - 7
