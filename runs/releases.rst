@@ -123,6 +123,12 @@ Each own check runs with its failing case. Independent steps run side by side in
      - an otherwise idle machine, within the aim of 20 minutes, with the mask list's cases the longest lane (693 s
        from 371 s on); the compact lane, with the spin, took 421 s, of it 128 s for the spin's floorplan check,
        which routes the compact derivative for its reference
+   * - 55ff352, clean clone, the record of release 1.5
+     - 74 passed
+     - 734 s
+     - an otherwise idle machine, with the mask list's cases the longest lane (475 s from 259 s on) and the
+       compact lane, with the spin, taking 275 s; the same steps as at 7d77ab8 ran faster throughout, for reasons
+       not looked into
 
 CI does not run the whole sign-off of any layout (routing, parasitics, timing at every corner, DRC, LVS, drop,
 gate-level simulation and the record), the speed grade's testbench at 6.25 ns, the own checks on the grade's
