@@ -281,17 +281,17 @@ Each mode has its own 256-tap prototype, a Kaiser-windowed sinc (beta 10). In mo
      - 0.0002 dB
      - 91.5 dB
 
-The frequencies are given for the 44.1 kHz family. A stream of all ones gives ``x`` equal to the gain and a 50% modulated stream half of it. The gains are powers of two, so the resampler restores the 24-bit scale with a shift (see "Model decisions"). A bit pattern that matches the signs of the taps gives the sum of absolute taps, which the resampler saturates. The attenuation is the smallest over the bands within 20 kHz of 16 fs, which fold into the audio band, and it is set by the rounding of the taps. Modes 1 and 2 have identical tables, because their cutoffs are the same fraction of their input bit rates.
+The frequencies are given for the 44.1 kHz family. A stream of all ones gives ``x`` equal to the gain and a 50% modulated stream half of it. The gains are powers of two, so the resampler brings ``x`` to the 24-bit scale with a shift (Gloxinia-DSRC specification, section Resampler). A bit pattern that matches the signs of the taps gives the sum of absolute taps, which the resampler saturates. The attenuation is the smallest over the bands within 20 kHz of 16 fs, which fold into the audio band, and it is set by the rounding of the taps. Modes 1 and 2 have identical tables, because their cutoffs are the same fraction of their input bit rates.
 
 Resampler prototype
 -------------------
 
-The prototype ``G`` has 2048 taps at 64 times the input 16 fs rate. It is a Kaiser-windowed sinc (beta 8) with its cutoff at 0.45 times 147/160 of the input 16 fs rate, which is 0.45 of the 705.6 kHz rate when the input is of the 48 kHz family. It is symmetric (``G[n] = G[2047-n]``), and every phase sums to exactly 32768. The rounding residue of each phase is placed on its largest tap and on the mirror tap in phase ``63-p``, so the symmetry is kept. The largest tap is 27,091 and the smallest is -5,634. The droop at 20 kHz is below 0.001 dB, and the images around the input rate are attenuated by at least 94 dB. Note that the linear interpolation between phases rounds down, so a coefficient set sums to slightly less than 32768 and a DC input comes out about 0.05% low.
+The prototype ``G`` has 2048 taps at 64 times the input 16 fs rate. It is a Kaiser-windowed sinc (beta 8) with its cutoff at 0.45 times 147/160 of the input 16 fs rate, which is 0.45 of the 705.6 kHz rate when the input is of the 48 kHz family. It is symmetric (``G[n] = G[2047-n]``), and every phase sums to exactly 32768. The rounding residue of each phase is placed on its largest tap and on the mirror tap in phase ``63-p``, so the symmetry is kept. The largest tap is 27,091 and the smallest is -5,634. The droop at 20 kHz is below 0.001 dB, and the images around the input rate are attenuated by at least 94 dB. Note that the linear interpolation between phases rounds down, so an interpolated coefficient set sums to 32,751 to 32,768, and to 32,768 only where the fraction ``f`` is 0. A DC input therefore comes out up to about 0.05% low.
 
 Overload margin
 ---------------
 
-The converter takes every level that a DSD master may carry without a clamp event. The reference is the SACD 0 dB level, a sine at 50% modulation, which the FIR gain and the resampler shift bring to an amplitude of ``2**22`` at the shaper input ``u``. Levels in this section are in dB relative to it (dB SACD). The Scarlet Book allows short peaks of +3.1 dB SACD, and every mode and ratio holds a steady tone at +3.4 dB SACD or more.
+The converter takes every level that a DSD master may carry without a clamp event. The reference is the SACD 0 dB level, a sine at 50% modulation, which the FIR gain and the resampler shift bring to an amplitude of about ``2**22`` at the shaper input ``u``. Levels in this section are in dB relative to it (dB SACD). The Scarlet Book allows short peaks of +3.1 dB SACD, and every mode and ratio holds a steady tone at +3.4 dB SACD or more.
 
 You repeat the measurement with ``python3 model/overload_table.py``. It runs 8 processes (``--processes`` sets fewer), prints every run as it ends and takes about 14 minutes. It exits with an error when a case overloads below 0 dB SACD or when the test modulator becomes unstable.
 
@@ -551,7 +551,7 @@ Model decisions
 The model in ``model/dsrc_model.py`` follows the specification's equations. Where they leave a choice open, or where they could not be met as written, the model decides as follows.
 
 Resampler output scale
-   The specification's sum ``acc >>> 15`` leaves a 50% modulated stream far below half of full scale, because 32 table entries of 16 bits cannot reach ``2**22`` at a resampler gain of 1. The model shifts by ``gain bits - 8`` instead, so ``y[m] = saturate_to_24bit(acc >>> shift)`` with shift 8 in mode 0 and 9 in modes 1 and 2. A stream of all ones then maps to ``2**23`` (saturated to ``2**23 - 1``) and a 50% stream to ``2**22``. The FIR output ``x`` keeps its own scale (at most 168,756 in magnitude, so it fits 22 bits) and is passed on sign-extended.
+   The model computes ``y[m] = saturate24(acc >>> S)`` with ``S`` equal to the FIR gain bits less 8, which is 8 in mode 0 and 9 in modes 1 and 2. A stream of all ones then maps to ``2**23`` (saturated to ``2**23 - 1``) and a 50% stream to ``2**22`` where ``f`` is 0, and up to about 0.05% less elsewhere. The FIR output ``x`` keeps its own scale (at most 168,756 in magnitude, so it fits 22 bits) and is passed on sign-extended.
 
 Frame error at a frame boundary
    A word with a tag other than 0 where a channel-0 word is expected is a frame error like any other. All eight channels then receive one idle word, and the input drops words until the next channel-0 word. While the input is dropping words after a start or after an error, words are dropped without a further error.

@@ -133,7 +133,7 @@ Revision C is revision B with one functional change, made as an ECO on revision 
      - 0x01
      - Reads 0x01 in revision C and 0x00 in revisions A and B, where the address is unmapped.
 
-A console that finds ``STATUS.overload`` set reads ``OVERLOAD`` to learn which channels clamped, and only then writes ``CLEAR``. The flags cross to the ring clock one by one, so one read can show a clamp in ``STATUS.overload`` and not yet in ``OVERLOAD``, or the reverse, for one ``clk_ring`` cycle. The interface document gives the rules. Software that must run on every revision reads ``REVISION`` first and reads ``OVERLOAD`` only where it is 0x01. On revisions A and B, ``OVERLOAD`` reads 0x00 whatever the flags.
+A console that finds ``STATUS.overload`` set reads ``OVERLOAD`` to learn which channels clamped, and only then writes ``CLEAR``. The flags cross to the ring clock one by one, so one read can show a clamp in ``STATUS.overload`` and not yet in ``OVERLOAD``, or the reverse, for one ``clk_ring`` cycle. The interface document gives the rules. Software that must run on every revision reads ``REVISION`` first and reads ``OVERLOAD`` only where it is not 0x00. On revisions A and B, ``OVERLOAD`` reads 0x00 whatever the flags.
 
 For the chip, revision C changes nothing at the boundary. The pins, the outline, the SRAMs, the supply pins and the grid are revision B's, and ``make compare-revc`` finds all 116 pins in place. The pin order view equals revision B's apart from its title line, the supply feed points are revision B's, and the flat timing of the 74 link ports, from which the Liberty views are checked, is within 1.1 ps of revision B's in both modes at both corners. The hand-off views of revision C replace those of revision B in the chip. Inside, the ECO added 168 cells (27 scan flops, 134 gates copied from the patched netlist and 7 repair buffers) and removed 86. Most lie by the ring node, and six synchronisers lie by the ring's reset synchroniser, on the clock leaves that had room (Gloxinia-DSRC specification, section Revision C). The scan chains 1, 2 and 7 are longer (section Scan). ``doc/dsrc_revc_eco.png`` shows where the cells went.
 

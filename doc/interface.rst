@@ -228,7 +228,7 @@ A register write takes effect in the ``clk_ring`` cycle in which its data byte a
 Registers
 ---------
 
-Registers are 8 bits wide. All reset to 0, except ``ID``.
+Registers are 8 bits wide. All reset to 0, except ``ID`` and ``REVISION``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -324,7 +324,9 @@ Unused bits read 0 and ignore writes. A read of an unmapped address returns 0. I
      - ``core_in_reset``
      - The core is in reset.
 
-After both resets ``STATUS`` reads 0x00 once the core is out of reset. ``overload`` and ``frame_error`` are cleared only by a core reset or through ``CLEAR``. A ring reset leaves them set. The clear of these two crosses to the core by the table handshake and takes effect some cycles later. An event in the same cycle as a clear leaves the flag set.
+After both resets ``STATUS`` reads 0x00 once the core is out of reset. A broken frame sets ``frame_error`` in the core at the 2nd rising edge of ``clk_core`` after the transfer of the word that breaks it. ``overload`` and ``frame_error`` are cleared only by a core reset or through ``CLEAR``. A ring reset leaves them set. The clear of these two crosses to the core by the table handshake and takes effect there at most 4 ``clk_core`` cycles after the ``clk_ring`` edge that takes the data byte of the ``CLEAR`` write. An event in the same cycle as a clear leaves the flag set.
+
+``overload``, ``frame_error`` and ``core_in_reset`` each cross to ``clk_ring`` through a synchroniser of its own. A read shows a change in the core 1 to 3 ``clk_ring`` cycles after it, plus up to one ``clk_core`` period of wire delay, so about 40 to 130 ns.
 
 Overload flags of each channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +338,7 @@ Revision C keeps a sticky overload flag for each channel next to ``STATUS.overlo
 * A clamp in the cycle in which the clear takes effect leaves ``STATUS.overload`` and the bit of that clamp's channel set. The other bits are cleared.
 * A ring reset leaves the bits set. They read 0x00 during the ring reset, and the first register read that the node can take after it returns the core's flags again.
 
-Each bit and ``STATUS.overload`` cross to ``clk_ring`` through a synchroniser of their own. A change in the core can be read from 1 to 3 ``clk_ring`` cycles after it, plus up to one ``clk_core`` period of wire delay, so about 40 to 130 ns. The order between the synchronisers is free, so a read can see a change in one flag and not yet in another. When a clamp sets both, a read can return ``STATUS.overload`` set and the channel's bit still clear, or the reverse, but only within one ``clk_ring`` cycle of each other. Register reads on the node are at least 4 ``clk_ring`` cycles apart, so the next read returns both set. The bits of one ``OVERLOAD`` read are not taken together either: clamps on two channels within one ``clk_ring`` cycle can show as one bit in one read and both in the next. A clear acts in the same way. A clamp that comes shortly before its clear takes effect in the core, so that the flags fall again before a read, can be seen by any one read of either register, by both or by neither. To learn which channels clamped, read ``OVERLOAD`` after ``STATUS.overload`` is set, and clear only after that read.
+Each bit crosses to ``clk_ring`` through a synchroniser of its own, with the lag of ``STATUS.overload`` (section STATUS bits). The order between the synchronisers is free, so a read can see a change in one flag and not yet in another. When a clamp sets both, a read can return ``STATUS.overload`` set and the channel's bit still clear, or the reverse, but only within one ``clk_ring`` cycle of each other. Register reads on the node are at least 4 ``clk_ring`` cycles apart, so the next read returns both set. The bits of one ``OVERLOAD`` read are not taken together either: clamps on two channels within one ``clk_ring`` cycle can show as one bit in one read and both in the next. A clear acts in the same way. A clamp that comes shortly before its clear takes effect in the core, so that the flags fall again before a read, can be seen by any one read of either register, by both or by neither. To learn which channels clamped, read ``OVERLOAD`` after ``STATUS.overload`` is set, and clear only after that read.
 
 After a core reset every ``OVERLOAD`` bit reads 0 from the first ``clk_ring`` cycle after ``rst_core_n`` rises, because the reset lasts at least four ``clk_ring`` periods. After a ring reset the node takes its first byte at the third rising edge of ``clk_ring``, and the data byte of a register read comes three bytes after the hop byte, by which time both synchronisers show the core's flags.
 
@@ -360,7 +362,7 @@ Because the reset values of ``RATIO_N`` and ``RATIO_D`` are 0, you must write a 
 Starting and stopping
 ---------------------
 
-Write ``CTRL.run = 1`` to start. The core sees ``run`` rise 2 to 3 ``clk_core`` cycles after the write. It starts once the output link is empty and no table transfer is pending, captures the mode and ratio, and clears its state. The start sequence then takes exactly 264 ``clk_core`` cycles, and ``in_ready`` can rise in the cycle after it. ``STATUS.running`` shows the core's state, 2 to 3 ``clk_ring`` cycles late. Write ``CTRL.run = 0`` to stop. The stop reaches the core about 3 ``clk_core`` cycles later, and data the converter has taken by then is discarded.
+Write ``CTRL.run = 1`` to start. The core sees ``run`` rise 2 to 3 ``clk_core`` cycles after the write. It starts once the output link is empty and no table transfer is pending, captures the mode and ratio, and clears its state. The start sequence then takes exactly 264 ``clk_core`` cycles, and ``in_ready`` can rise in the cycle after it. ``STATUS.running`` shows the core's state, 2 to 3 ``clk_ring`` cycles late. Write ``CTRL.run = 0`` to stop. ``in_ready`` falls at the 4th or 5th rising edge of ``clk_core`` after the ``clk_ring`` edge that takes the data byte of ``CTRL.run = 0``, and data the converter has taken by then is discarded.
 
 
 Table loads and readback
@@ -368,7 +370,7 @@ Table loads and readback
 
 The tables and coefficients can be written and read only while ``CTRL.run`` is 0. A table write frame writes one word. A table read frame is posted. Accepting it clears ``STATUS.tdata_valid``, and when the word has come back from the core it is placed in ``TDATA0`` to ``TDATA7`` and ``STATUS.tdata_valid`` is set. Read ``STATUS`` until ``tdata_valid`` is 1, then read ``TDATA``. When the word arrives in the same ``clk_ring`` cycle as a read of ``TDATA7``, the flag is set.
 
-Each table frame, and each ``CLEAR`` write of bit 1 or 2, crosses to the core by a four-phase request and acknowledge, and ``STATUS.table_busy`` is 1 until the handshake has finished. A table request that arrives before the converter has stopped waits for the stop. The next table frame is accepted when its hop byte comes at least 6 ``clk_ring`` cycles after the last byte of the previous table frame, which leaves 5 idle bytes between them. The testbench's ring run measures this spacing after a FIR write, a coefficient write and a table read. Frames 5 cycles apart are always refused and frames 6 or more cycles apart never are. The figure rests on the five ``clk_core`` cycles in which the FIR and the resampler answer a table access (Gloxinia-DSRC specification, section Crossings).
+Each table frame, and each ``CLEAR`` write of bit 1 or 2, crosses to the core by a four-phase request and acknowledge, and ``STATUS.table_busy`` is 1 until the handshake has finished. ``table_busy`` reads 0 from the 7th rising edge of ``clk_ring`` after the last byte of a table frame, and from the 6th after the data byte of a ``CLEAR`` write of bit 1 or 2. This holds at any phase between the two clocks, with ``clk_core`` at 137.5 or 160 MHz. A table frame is accepted or refused at its command byte, and a register write at its data byte. A table request that arrives before the converter has stopped waits for the stop. The next table frame is accepted when its hop byte comes at least 6 ``clk_ring`` cycles after the last byte of the previous table frame, which leaves 5 idle bytes between them. The testbench's ring run measures this spacing after a FIR write, a coefficient write and a table read. Frames 5 cycles apart are always refused and frames 6 or more cycles apart never are. The figure rests on the five ``clk_core`` cycles in which the FIR and the resampler answer a table access (Gloxinia-DSRC specification, section Crossings).
 
 A table frame that comes sooner finds ``table_busy`` set and is refused, and the table is not changed.
 
@@ -396,7 +398,7 @@ A refused access has no effect, and it sets ``STATUS.refused``. The node still f
      - ``STATUS.table_busy`` is 1. Nothing is cleared.
    * - Register write
      - The address is read-only or unmapped.
-   * - Any frame
+   * - Any frame for this node (hop byte 0)
      - The command names an unknown space or memory, or a new hop byte arrives before the frame's last byte.
 
 A write of ``CTRL.run = 1`` while ``run`` is already 1 is taken and changes nothing.
@@ -419,7 +421,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset mus
      - With ``CTRL.run`` still 1 the converter starts again by itself, as at a written start. A pending table request or flag clear is completed (section Table loads and readback). When no table transfer is pending, ``in_ready`` rises at the 270th rising edge of ``clk_core`` after ``rst_core_n`` rises, when the release meets the setup time of the first edge.
    * - ``rst_ring_n``
      - ``ring_out_data`` and ``ring_out_frame`` are 0 and no byte is taken or forwarded. The ring registers are 0. ``run`` falls, and the converter stops as at a written stop, keeping a word on offer until it is taken.
-     - Bytes are forwarded but ignored until the next byte with ``ring_in_frame`` high. The end of a frame cut by the reset is therefore not taken as a command. The node takes bytes from the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, when the release meets the setup time of the first edge.
+     - Bytes are forwarded but ignored until the next byte with ``ring_in_frame`` high. The end of a frame cut by the reset is therefore not taken as a command. The node takes bytes from the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, when the release meets the setup time of the first edge. Until that edge ``ring_out_data`` and ``ring_out_frame`` stay 0.
 
 In ``test_mode`` the reset ports act on the flops directly, without the two cycles of the reset synchronisers.
 
