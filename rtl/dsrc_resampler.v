@@ -109,8 +109,11 @@ module dsrc_resampler (
     end
 
     // Load sequence as in the FIR: issue, macro cycle, capture, acknowledge, skip
+    // A load may run beside the start sweep, which writes only the sample
+    // memories. A stop inside the start sequence leaves the sweep running to
+    // its end, and a load must not wait for it.
     wire load_mine  = load_mem[3] & (load_mem[2:1] == 2'd0);
-    wire load_start = (load_state == 3'd0) & load_request & load_mine & ~ctl_running & ~sweeping;
+    wire load_start = (load_state == 3'd0) & load_request & load_mine & ~ctl_running;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

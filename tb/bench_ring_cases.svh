@@ -353,6 +353,26 @@ task automatic test_ring();
     table_read(6, 6, word, valid);
     check(valid && word === 64'h6666, $sformatf("memory 6 address 6 reads %016h (valid %0d), expected 6666", word, valid));
 
+    step("coefficient writes at the minimum spacing after a stop inside the start sequence");
+    // Stop about 25 clk_core cycles into the 264-cycle start sequence
+    reg_write(REG_CTRL, 8'h01);
+    reg_write(REG_CTRL, 8'h00);
+    table_image[image_index(8, 77)] = random64();
+    table_image[image_index(9, 77)] = random64();
+    push_table_write(8, 77, table_image[image_index(8, 77)]);
+    ring_push_idle(table_frame_gap());
+    push_table_write(9, 77, table_image[image_index(9, 77)]);
+    ring_push_idle(table_frame_gap());
+    ring_drain();
+    expect_status(8'h29, 8'h00, "two coefficient writes at the minimum spacing, sent after a stop inside the start sequence");
+    clear_refused();
+    for (memory = 8; memory < 10; memory++) begin
+        table_read(memory, 77, word, valid);
+        check(valid && word === table_image[image_index(memory, 77)],
+              $sformatf("memory %0d address 77 reads %016h (valid %0d) after a write behind a stop inside the start sequence, expected %016h",
+                        memory, word, valid, table_image[image_index(memory, 77)]));
+    end
+
     step("ring reset ending in mid-frame");
     @(negedge clk_ring);
     rst_ring_n = 1'b0;
