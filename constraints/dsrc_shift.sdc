@@ -55,6 +55,8 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 # period. Ports are left out of the bound: scan_en reaches both domains and is timed against each clock.
 set_max_delay 7.272 -ignore_clock_latency -from [all_registers -clock clk_ring] -to [get_clocks clk_core]
 set_max_delay 7.272 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_ring]
-# The clock trees of the two domains are not balanced against each other, so hold across them is not timed.
-set_false_path -hold -from [all_registers -clock clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_ring]
+# A capture cycle with both clocks from one source is a same-edge path across the domains, so hold across them
+# is timed on the propagated trees. Only the first stage of each synchroniser is cut, because it samples a level
+# of the other domain and is unknown after such a capture.
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_ring.u_*_sync.stage1*}]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_cells {u_loader.u_*_sync.stage1*}]
