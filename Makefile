@@ -589,7 +589,7 @@ LP_VARS := OUT=$(LP) RTL="$(LP_RTL)" SYNTH_SDC=constraints/dsrc_lp_synth.sdc SYN
     PLACE_SCRIPT=flow/compact_lp/place.tcl \
     PLACE="flow/compact_lp/place.tcl flow/compact_lp/seed.tcl $(CMP)/place.def flow/compact/capture.tcl flow/compact/spares.tcl flow/compact/regions_report.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/shift_report.tcl" \
     CTS_SCRIPT=flow/compact_lp/cts.tcl \
-    ROUTE_SCRIPT=flow/compact/route.tcl ROUTE="flow/compact/route.tcl flow/compact_lp/route_eco.tcl flow/scene_report.tcl"
+    ROUTE_SCRIPT=flow/compact/route.tcl ROUTE="flow/compact/route.tcl flow/route_eco.tcl flow/scene_report.tcl"
 
 # The spin's RTL is revision D1's with eco/lp_rtl.patch, and its design file points sign-off at that copy
 $(LP)/rtl.stamp: $(REVD1_RTL) FORCE
@@ -718,7 +718,7 @@ hold-margin-compact: $(CMP)/route.odb
 # after revision A's. make g160-STAGE runs a stage of revision A's flow for the grade, for example g160-groute.
 G160 := build/flow160
 G160_VARS := OUT=$(G160) SDC=constraints/dsrc_160_func.sdc SDC_SHIFT=constraints/dsrc_160_shift.sdc \
-    GRADE_SETTINGS=flow/settings_160.tcl
+    GRADE_SETTINGS=flow/settings_160.tcl ROUTE="flow/route.tcl flow/route_eco.tcl flow/scene_report.tcl"
 
 g160-%: FORCE
 	$(MAKE) --no-print-directory $* $(G160_VARS)

@@ -26,6 +26,9 @@ global_connect
 extract_for_timing $rules 0.12
 report_check_types -max_capacitance -max_slew -violators
 
+# Repair the routed layout by the level's own script, where it has one
+if {[info exists route_eco_script]} { source $route_eco_script }
+
 # Check wires and antennas
 check_antennas -report_file $out/route.antenna.rpt
 check_placement -verbose

@@ -27,7 +27,7 @@ set memory_clock_lead 0.35
 set route_hold_margin 0.065
 
 # Repair of the routed layout against sign-off's slow corner
-set route_eco_script flow/compact_lp/route_eco.tcl
+set route_eco_script flow/route_eco.tcl
 set clock_pin_slew_limit 0.16
 
 # Placement

@@ -1,4 +1,4 @@
-# Repair of the spin's routed layout against sign-off's slow corner
+# Repair of a routed layout against sign-off's slow corner
 
 # Find the register clock pins whose edge is slower than sign-off's limit allows
 # Sign-off holds every register's clock pin to 150 ps at the typical corner, which is about 0.16 ns at the slow one.
