@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+import numpy
+
 parser = argparse.ArgumentParser(description="Choose the centres of the spare cell clusters from a routed DEF: one "
                                  "on every tile of the pitch that holds logic, at the centroid of that logic, and more "
                                  "where a cell is still further than the radius from every centre.")
@@ -76,17 +78,37 @@ def distance(x, y, index):
     return abs(centres[index][0] - x) + abs(centres[index][1] - y)
 
 
-# Add a centre at the cell furthest from all centres until every cell is within the radius
-while True:
-    worst = max(cells, key=lambda cell: distance(cell[0], cell[1], nearest(cell[0], cell[1])))
-    far = distance(worst[0], worst[1], nearest(worst[0], worst[1]))
-    if far <= args.radius_um:
-        break
-    centre = snapped(worst[0], worst[1])
-    if centre in centres:
-        sys.exit(f"spare_plan: no room within reach of the cell at ({worst[0]:.0f}, {worst[1]:.0f})")
-    centres.append(centre)
-    print(f"spare_plan: added a centre at ({worst[0]:.0f}, {worst[1]:.0f}), {far:.0f} um from the others")
+# Add centres until every cell is within the radius
+# Cells are taken on a 10 um grid. Each new centre is the bin with room that reaches the most cells still out of
+# reach, and added centres that the later ones made needless are dropped again.
+points = numpy.array(sorted({(round(x / 10.0) * 10.0, round(y / 10.0) * 10.0) for x, y, _ in cells}))
+candidates = numpy.array([((key[0] + 0.5) * BIN, (key[1] + 0.5) * BIN) for key in roomy])
+
+
+# The grid moves a cell by up to 5 um in each axis, so the grid is covered with that much less radius
+reach_radius = args.radius_um - 10.0
+span = numpy.abs(points[:, None, 0] - candidates[None, :, 0]) + numpy.abs(points[:, None, 1] - candidates[None, :, 1])
+covers = span <= reach_radius
+first_added = len(centres)
+spots = numpy.array(centres)
+covered = ((numpy.abs(points[:, None, 0] - spots[None, :, 0]) + numpy.abs(points[:, None, 1] - spots[None, :, 1]))
+           <= reach_radius).any(axis=1)
+while not covered.all():
+    gain = covers[~covered].sum(axis=0)
+    best = int(gain.argmax())
+    if gain[best] == 0:
+        sys.exit("spare_plan: a cell has no bin with room within reach")
+    centres.append((float(candidates[best][0]), float(candidates[best][1])))
+    covered |= covers[:, best]
+    print(f"spare_plan: added a centre at ({centres[-1][0]:.0f}, {centres[-1][1]:.0f}), reaching {gain[best]} more "
+          f"grid points")
+for index in range(len(centres) - 1, first_added - 1, -1):
+    others = centres[:index] + centres[index + 1:]
+    spots = numpy.array(others)
+    if ((numpy.abs(points[:, None, 0] - spots[None, :, 0]) + numpy.abs(points[:, None, 1] - spots[None, :, 1]))
+            <= reach_radius).any(axis=1).all():
+        print(f"spare_plan: dropped the centre at ({centres[index][0]:.0f}, {centres[index][1]:.0f})")
+        centres = others
 
 # Unit of each cluster, by the cells nearest to it
 owners = collections.defaultdict(collections.Counter)
