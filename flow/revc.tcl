@@ -225,6 +225,17 @@ proc drives_flops_only {net} {
     return 1
 }
 
+# The tree builder sizes each leaf buffer for its own sinks, and a sg13g2_buf_1 or buf_2 leaf that takes new
+# flops up to the fanout limit breaks the 150 ps clock slew limit. Only leaves of buf_4 and stronger take them.
+proc strong_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [regexp {^sg13g2_buf_(4|8|16)$} [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return 0
+}
+
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]] || ![drives_flops_only $net]} { continue }
@@ -250,6 +261,7 @@ foreach entry $clocks {
     set best_distance 1e18
     foreach net [dict get $leaves $port] {
         if {[load_count $net] + [llength $group] > $fanout_limit} { continue }
+        if {![strong_leaf $net]} { continue }
         set distance [net_distance $net $place]
         if {$distance < $best_distance} {
             set best $net
