@@ -17,6 +17,10 @@ set group_gap 60.0
 set fir_gaps {40.0 5.0 40.0 5.0}
 set resampler_gaps {100.0 40.0}
 
+# The channels are those that the released layout's unit areas gave, so that the memories, the east and west
+# pins and the feed points stay where the chip has them when synthesis changes the areas a little.
+set memory_channels {123.14 278.12}
+
 # Spare clusters
 # One cluster in each tile of the core and one in the ring region, with the mix of revision D.
 set spare_tiles {8 6}

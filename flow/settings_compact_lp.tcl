@@ -8,11 +8,6 @@ source flow/settings_compact.tcl
 set fixed_die {1656.90 1325.52}
 set pin_table views/dsrc_compact.pins.csv
 
-# Memory rows
-# The memories stay where the compact derivative has them, so that the grid and its feed points stay too. Its
-# channels came from its larger unit areas.
-set memory_channels {123.14 278.12}
-
 # Ring region
 # The region takes the ring node's and the loader's flops as well as their gates, and is sized from their area.
 set ring_density 0.60
