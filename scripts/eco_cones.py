@@ -240,14 +240,15 @@ def simulate(netlist, drivers):
 old_values = simulate(old, old_drivers)
 new_values = simulate(new, new_drivers)
 
-# Index the old nets by value, leaving out constants and clock nets
+# Index the old nets by value, leaving out constants, clock nets and input port nets
+# Every input port of the layout has its own port buffer, and a copied gate on the port's net would bypass it.
 clock_nets = set()
 for name, (master, pins) in old["instances"].items():
     if is_register(master) and "CLK" in pins:
         clock_nets.add(pins["CLK"])
 by_value = {}
 for net, value in old_values.items():
-    if value in (0, one) or net in clock_nets or net not in old_drivers:
+    if value in (0, one) or net in clock_nets or net not in old_drivers or old_drivers[net][0] == "port":
         continue
     by_value.setdefault(value, []).append(net)
 
