@@ -28,7 +28,7 @@ keep = ["logic", "ports", "clock_tree", "pin_order"]
 reason = "revision B cedes the northern tenth of revision A's outline and may change only the north pins' places, the grid above the new edge and the wires of the north pins' nets"
 
 # Outline and moved cells
-# Revision A has 42,581 standard cells with its antenna diodes and without fill (placed_cells of run signoff-2),
+# Revision A has 42,452 standard cells with its antenna diodes and without fill (placed_cells of run signoff-4),
 # and at most a quarter of them may move.
 
 [[goal]]
@@ -37,7 +37,7 @@ max = 3018200
 
 [[goal]]
 figure = "moved_cell_share"
-value = "cells_moved / 42581"
+value = "cells_moved / 42452"
 max = 0.25
 
 # Chip feed points

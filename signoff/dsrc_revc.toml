@@ -37,7 +37,7 @@ except = ["u_burst.ev_channel*", "u_loader.rc_overload_channel*", "u_ring.u_over
 reason = "the 27 flops of the per-channel overload flags are new sinks of the existing clock tree"
 
 # Moved and added cells
-# Revision B has 42,581 standard cells with its antenna diodes and without fill, and at most 1% of them may move
+# Revision B has 42,452 standard cells with its antenna diodes and without fill, and at most 1% of them may move
 # and at most 1% may be added.
 
 [[goal]]
@@ -46,12 +46,12 @@ max = 3018200
 
 [[goal]]
 figure = "moved_cell_share"
-value = "cells_moved / 42581"
+value = "cells_moved / 42452"
 max = 0.01
 
 [[goal]]
 figure = "added_cell_share"
-value = "cells_added / 42581"
+value = "cells_added / 42452"
 max = 0.01
 
 # Hold
