@@ -3,9 +3,9 @@
 #
 # Writes activ_moved.gds (the placed cell with Activ nearest the middle flattened into the top cell and one of its
 # Activ shapes moved 0.1 um east), metal2_moved.gds (the top-level Metal2 wire of 5 um or more nearest the middle
-# moved 0.2 um north), tm2_base.gds and tm2_moved.gds (a 10 x 10 um TopMetal2 rectangle at the middle of the top cell,
-# moved 5 um east in the second) and truncated.gds (the first half of the source's bytes). The routed block has no
-# TopMetal2, so the rectangle is added to both of its copies.
+# whose move changes the merged Metal2, moved 0.2 um north), tm2_base.gds and tm2_moved.gds (a 10 x 10 um TopMetal2
+# rectangle at the middle of the top cell, moved 5 um east in the second) and truncated.gds (the first half of the
+# source's bytes). The routed block has no TopMetal2, so the rectangle is added to both of its copies.
 # Usage: $PYTHON_EXE tests/cases/mask_diff/make_cases.py SOURCE.gds OUT
 
 import os
@@ -76,8 +76,24 @@ wires = [(shape.bbox(), shape) for shape in top.shapes(metal2).each()
          if max(shape.bbox().width(), shape.bbox().height()) >= length]
 if not wires:
     sys.exit(f"make_cases: no Metal2 wire of 5 um or longer in {top.name} of {source}")
-box, wire = nearest_first(wires, center)[0]
-wire.transform(db.Trans(0, round(0.2 / layout.dbu)))
+# Take the nearest wire whose move changes the merged Metal2, since a wire that other shapes cover moves unseen
+step = round(0.2 / layout.dbu)
+margin = round(1.0 / layout.dbu)
+
+
+def merged_near(window):
+    return db.Region(top.begin_shapes_rec_overlapping(metal2, window)) & db.Region(window)
+
+
+for box, wire in nearest_first(wires, center):
+    window = box.enlarged(margin, margin)
+    before = merged_near(window)
+    wire.transform(db.Trans(0, step))
+    if not (before ^ merged_near(window)).is_empty():
+        break
+    wire.transform(db.Trans(0, -step))
+else:
+    sys.exit(f"make_cases: no Metal2 wire of 5 um or longer in {top.name} changes the mask when moved")
 layout.write(os.path.join(folder, "metal2_moved.gds"))
 print(f"make_cases: metal2_moved.gds, Metal2 wire at {box.to_dtype(layout.dbu)} in {top.name} moved 0.2 um north")
 
