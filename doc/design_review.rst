@@ -3,7 +3,7 @@ Gloxinia-DSRC design review
 
 The plan of the converter was reviewed by reading, against Gloxinia-DSRC implementation requirements, before any design work. Concrete cases were worked through it step by step: ordinary operation, then limits, errors and mode changes, then the budgets. Only faults that could be shown with a failing case were kept. The fixes are part of Gloxinia-DSRC specification and Gloxinia-DSRC interface, and no requirement was eased.
 
-Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports. Rows 48 to 51 are findings 13 to 16 of a review of the plan's section on the compact derivative, against the area, floorplan, timing, clock and power budgets. Rows 52 to 71 come from a review of the specification's section Compact derivative against the requirements and those four findings alone, with the kit's views and the derivative's first floorplan, placement, clock tree and global route at hand. It worked a bus across the memory rows, the shaper loop and the memory reads at this density, the east link's budget, the clock tree's reach, the drop, the chip's TopMetal2 feed and a spare flop's clock through the plan. It reported before the layout that was signed off, and its findings changed the floorplan, the capture flops, the spare plan, the routing stage, the spare report and the plan's text. Rows 72 to 77 are findings 17 to 22 of a review of the plan's section on the low-power spin, for faults in operation, at mode changes and against the budgets. Rows 78 to 82 come from a review of the specification's section Low-power spin of the compact derivative against the requirements and those six findings alone, with the spin's RTL patch, scripts, layout reports and sign-off outputs at hand. It worked an inferred gate's enable at both corners, a gate in mode ``shift`` with the chains, the four-state check after reset, the memories' clock lead and hold, a removed read against stale data, the idle pattern and the delay after each start and reset, and the budget's sum through the section. It was made after the spin's first four layouts and its first sign-off run, not before the scripts as the plan intended. Its findings changed the routing stage, the hold margin, the budget and the plan's text, and its cases of the gates, shift, reset, stale data and starts held.
+Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later read of the plan and the requirements. Rows 16 to 23 come from a review of the specification's section Revision B alone against the requirements, before its script was written, with the routed DEF of revision A at hand to work the cases. Rows 24 to 33 come from a review of the specification's section Revision C, with the interface's section on the new flags and the section Crossings, against the requirements alone. The review began before the ECO script was written and reported during its first trials, and its fixes went into the script, the documents and the sign-off configuration before the layout that was signed off. Rows 34 to 37 come from a review of the specification's section Speed grade 160 MHz, against the requirements and the grade's limits alone, with the kit's Liberty files to recompute the budgets. It worked the shaper loop, an SRAM read, hold at the fast corner, the ports, the crossings, the static drop, scan shift and the floorplan's room through the plan. It reported while the grade's first layout was being signed off. Its findings changed the plan's text and its evidence, and none of them needed a change to that layout. It also found the budget table's rows right, and it could not check the pacing of the sustained run, which the grade's workload run answers (969 output bits per 1,000 cycles at 6.25 ns, the same as at 7.272 ns, because the testbench paces its inputs in cycles). The runs named in the table are the testbench runs of ``tb/runs.txt`` (described in ``tb/README.rst``) and the stages of the flow. As of this revision all eleven testbench runs pass on the RTL and, in the sign-off's gate-level check, on the synthesized and the routed netlist from four start states (run signoff-2, ``runs/signoff_first.rst``). Rows 38 to 47 come from a review of the specification's section Revisions D and D1, the interface's rows on the flags at a start and the gate table ``eco/revd1_gates.csv``, against the requirements alone, without the RTL, the testbench or the run records. It reported after revision D and the first attempts at revision D1 had been built, and before either was signed off. Its findings changed the plan's text, the interface's read rule, the sign-off configurations and the fix script's reports. Rows 48 to 51 are findings 13 to 16 of a review of the plan's section on the compact derivative, against the area, floorplan, timing, clock and power budgets. Rows 52 to 71 come from a review of the specification's section Compact derivative against the requirements and those four findings alone, with the kit's views and the derivative's first floorplan, placement, clock tree and global route at hand. It worked a bus across the memory rows, the shaper loop and the memory reads at this density, the east link's budget, the clock tree's reach, the drop, the chip's TopMetal2 feed and a spare flop's clock through the plan. It reported before the layout that was signed off, and its findings changed the floorplan, the capture flops, the spare plan, the routing stage, the spare report and the plan's text. Rows 72 to 77 are findings 17 to 22 of a review of the plan's section on the low-power spin, for faults in operation, at mode changes and against the budgets. Rows 78 to 82 come from a review of the specification's section Low-power spin of the compact derivative against the requirements and those six findings alone, with the spin's RTL patch, scripts, layout reports and sign-off outputs at hand. It worked an inferred gate's enable at both corners, a gate in mode ``shift`` with the chains, the four-state check after reset, the memories' clock lead and hold, a removed read against stale data, the idle pattern and the delay after each start and reset, and the budget's sum through the section. It was made after the spin's first four layouts and its first sign-off run, not before the scripts as the plan intended. Its findings changed the routing stage, the hold margin, the budget and the plan's text, and its cases of the gates, shift, reset, stale data and starts held. Rows 83 and 84 are faults of release 1.5's RTL and scan constraints, found after its sign-off with the failing cases given. Both changed every level, which was laid out and signed off again.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -507,3 +507,15 @@ Rows 1 to 12 are the findings of that review. Rows 13 to 15 come from a later re
      - The checks were run on the routed layout and the section names ``make scan-shift-lp``.
      - ``make xcheck-lp``, ``make scan-shift-lp``, ``make clock-report-lp``
      - All pass on lp-9: 8 chains shift, no control output unknown after reset, clock report passes at both corners in both modes.
+   * - 83
+     - A stop inside the 264-cycle start sequence (``CTRL.run = 0``, a ring reset, or a stop in the start after a core reset) leaves the resampler's sweep of its sample histories running, and its loads wait for the sweep's end. A coefficient write then waits up to about 250 ``clk_core`` cycles, and a second table frame at the documented 6-cycle spacing is refused (``STATUS`` 0x28) and not written.
+     - high
+     - The resampler's loads no longer wait for the sweep, which writes only the sample memories. No other unit holds a table access on the start sequence.
+     - Run ``ring``, step "coefficient writes at the minimum spacing after a stop inside the start sequence"
+     - Fails on release 1.5's RTL (``STATUS`` 28 under mask 29, both read-backs), passes on the mended RTL and on the patched RTL of every level.
+   * - 84
+     - In mode ``shift`` hold was cut between the two clocks, while the tester may drive both from one source, so a capture cycle makes about 170 register-to-register paths across the domains (``rc_address``, ``rc_wdata``, ``rc_memory`` into the loader, ``rc_rdata`` into ``tdata``) same-edge paths that no report timed.
+     - high
+     - Hold across the clocks is timed in ``shift`` at both corners, and cut only into the first stage of each synchroniser, whose flops the integration notes list as unknown after a capture.
+     - Sign-off hold at slow and fast in mode ``shift`` on every level
+     - Met at both corners on all eight levels (signoff-4 to signoff-lp-4). The worst path across the clocks is +0.084 ns at fast with the flow's extraction (revision D1), against +0.021 ns on release 1.5's revision A (``runs/stop_and_shift_hold.rst``).

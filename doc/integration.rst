@@ -35,7 +35,7 @@ The origin of every revision is the south-west corner of the die. The SRAMs fill
      - y 1302.97 to 1447.74
      - none
    * - Utilization, cells and SRAMs over the core
-     - 44.8% (signoff-3)
+     - 44.8% (signoff-4)
      - 49.6% (``make clock-report-revb``)
 
 Revision B's north edge is 0.9 of revision A's height, placed on the kit's 5 nm grid just below 1302.966 um.
@@ -48,7 +48,7 @@ The top-level floorplan keeps the strip above revision A's logic for the north n
 
 The same plan set the side pins. Every west and east pin of revision A lies below 0.72 of its height (1042.4 um), which is 80% of revision B's height, so that revision B could keep them where they are.
 
-Revision B cedes the band. The script removed the band's rows and blockage, cut the TopMetal1 straps and supply pins at the new edge, moved each ring pin down by 144.775 um with its x, layer, shape and order unchanged, and routed the 18 ring nets again. It moved, added and removed no cell. ``make compare-revb`` on the two routed layouts reports 0 of 42,577 standard cells moved, the 14 SRAMs in place and the 96 west, east and south pins unchanged.
+Revision B cedes the band. The script removed the band's rows and blockage, cut the TopMetal1 straps and supply pins at the new edge, moved each ring pin down by 144.775 um with its x, layer, shape and order unchanged, and routed the 18 ring nets again. It moved, added and removed no cell. ``make compare-revb`` on the two routed layouts reports 0 of 42,450 standard cells moved, the 14 SRAMs in place and the 96 west, east and south pins unchanged.
 
 Because the band is gone, the cell rows of revision B reach close to the new north edge. The top row ends 2.645 um below it, and the well of its cells (NWell, on VDD) reaches to 2.255 um below it. In revision A the same cells lie 147.42 um below the north edge. Keep this in mind when you place the north neighbour against revision B (section Keep-outs and halos).
 
@@ -135,7 +135,7 @@ Revision C is revision B with one functional change, made as an ECO on revision 
 
 A console that finds ``STATUS.overload`` set reads ``OVERLOAD`` to learn which channels clamped, and only then writes ``CLEAR``. The flags cross to the ring clock one by one, so one read can show a clamp in ``STATUS.overload`` and not yet in ``OVERLOAD``, or the reverse, for one ``clk_ring`` cycle. The interface document gives the rules. Software that must run on every revision reads ``REVISION`` first and reads ``OVERLOAD`` only where it is not 0x00. On revisions A and B, ``OVERLOAD`` reads 0x00 whatever the flags.
 
-For the chip, revision C changes nothing at the boundary. The pins, the outline, the SRAMs, the supply pins and the grid are revision B's, and ``make compare-revc`` finds all 116 pins in place. The pin order view equals revision B's apart from its title line, the supply feed points are revision B's, and the flat timing of the 74 link ports, from which the Liberty views are checked, is within 1.1 ps of revision B's in both modes at both corners. The hand-off views of revision C replace those of revision B in the chip. Inside, the ECO added 168 cells (27 scan flops, 134 gates copied from the patched netlist and 7 repair buffers) and removed 86. Most lie by the ring node, and six synchronisers lie by the ring's reset synchroniser, on the clock leaves that had room (Gloxinia-DSRC specification, section Revision C). The scan chains 1, 2 and 7 are longer (section Scan). ``doc/dsrc_revc_eco.png`` shows where the cells went.
+For the chip, revision C changes nothing at the boundary. The pins, the outline, the SRAMs, the supply pins and the grid are revision B's, and ``make compare-revc`` finds all 116 pins in place. The pin order view equals revision B's apart from its title line, the supply feed points are revision B's, and the flat timing of the 74 link ports, from which the Liberty views are checked, is within 1.1 ps of revision B's in both modes at both corners. The hand-off views of revision C replace those of revision B in the chip. Inside, the ECO added 184 cells (27 scan flops, 138 gates copied from the patched netlist and 19 repair buffers) and removed 73. Most lie by the ring node, and five synchronisers lie by the ring's reset synchroniser, on the clock leaves that had room (Gloxinia-DSRC specification, section Revision C). The scan chains 1, 2 and 7 are longer (section Scan). ``doc/dsrc_revc_eco.png`` shows where the cells went.
 
 .. image:: dsrc_revc_eco.png
    :alt: Revision C's added cells (red, new flops yellow) and removed cells (blue) over its layout
@@ -143,15 +143,15 @@ For the chip, revision C changes nothing at the boundary. The pins, the outline,
 Revisions D and D1
 ------------------
 
-Revision D (``dsrc_revd``) is revision C with 836 spare cells, and it is the revision for the base masks of the chip's next stepping. Revision D1 (``dsrc_revd1``) is its first metal stepping. Both have revision B's outline and revision C's pins, pin order, SRAMs, supply pins and grid, so their views replace revision C's in the chip with no change at the boundary. ``make compare-revd`` and ``make compare-revd1`` find the outline, all 116 pins and the 14 SRAMs equal to the level each is made from, and their pin order views equal revision C's apart from the title line. Their feed points are revision C's.
+Revision D (``dsrc_revd``) is revision C with 858 spare cells, and it is the revision for the base masks of the chip's next stepping. Revision D1 (``dsrc_revd1``) is its first metal stepping. Both have revision B's outline and revision C's pins, pin order, SRAMs, supply pins and grid, so their views replace revision C's in the chip with no change at the boundary. ``make compare-revd`` and ``make compare-revd1`` find the outline, all 116 pins and the 14 SRAMs equal to the level each is made from, and their pin order views equal revision C's apart from the title line. Their feed points are revision C's.
 
-Spare inventory. The spares stand in 38 clusters of 22 cells, placed in the fill so that every standard cell lies within 280 um of a cluster's centre and within 300 um of a spare of every kind (``make spare-report-revd``). Each cluster holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_2``, ``nand2_2``, ``nor2_2``, ``nand3_1``, ``nor3_2``, ``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_1``, ``xor2_1``, ``mux2_2`` and ``sdfrbp_1``, five ``tielo``, one ``tiehi`` and two ``antennanp`` diodes. That is 532 gates and flops, 1.25% of revision C's 42,663 standard cells, and 836 cells in all. Thirteen clusters serve the resampler, eight the noise shaper, seven each the FIR and the CIC, and three the input, the ring and the rest. The list of every spare with its place is ``build/flow/revd/spare_cells.txt``, and ``doc/dsrc_revd_spares.png`` shows them by kind.
+Spare inventory. The spares stand in 39 clusters of 22 cells, placed in the fill so that every standard cell lies within 280 um of a cluster's centre and within 300 um of a spare of every kind (``make spare-report-revd``). Each cluster holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_2``, ``nand2_2``, ``nor2_2``, ``nand3_1``, ``nor3_2``, ``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_1``, ``xor2_1``, ``mux2_2`` and ``sdfrbp_1``, five ``tielo``, one ``tiehi`` and two ``antennanp`` diodes. That is 546 gates and flops, 1.28% of revision C's 42,563 standard cells, and 858 cells in all. Fourteen clusters serve the resampler, eight the CIC, seven each the FIR and the noise shaper, and one each the input, the ring node and the loader. The list of every spare with its place is ``build/flow/revd/spare_cells.txt``, and ``doc/dsrc_revd_spares.png`` shows them by kind.
 
 Every spare input is tied low, the flop's clock and reset included, so an unused flop sits in reset. The spares are outside the scan chains and their faults are not tested. The chains, their lengths and the scan ports are revision C's.
 
 What a metal fix can change. A fix in a metal stepping may reconnect the pins of existing cells and spares and route new wires, on metal and via masks only. It cannot add, move or resize a cell, add a diode, or change a well, an implant, the poly or the contacts. Within a cluster's reach it can build a few gates of logic and one register. A fix that needs more gates of one kind than a cluster holds, or a second flop, reaches the next cluster, about twice as far, and its timing must be checked as such. A fix that uses the flop needs a clock leaf with room near its cluster. A change in the ports, the outline, the SRAMs or the grid is not possible in a metal stepping.
 
-Revision D1. A start of the converter clears ``STATUS.overload`` and every ``OVERLOAD`` bit, and ``REVISION`` reads 0x02 (Gloxinia-DSRC interface, section Flags at a start in revision D1). The fix uses 8 spares of two clusters, by the loader and by the ring node, and changes 30 nets, 25 of which it connects and 5 of which the router moved to make way (``doc/dsrc_revd1_fix.png``). It adds, moves and resizes no cell. The chip tells revision D1 from revision D and C by ``REVISION``: 0x02 in revision D1, 0x01 in revisions C and D. Revisions C and D have the same function and cannot be told apart at the ports.
+Revision D1. A start of the converter clears ``STATUS.overload`` and every ``OVERLOAD`` bit, and ``REVISION`` reads 0x02 (Gloxinia-DSRC interface, section Flags at a start in revision D1). The fix uses 8 spares of two clusters, by the loader and by the ring node, and changes 31 nets, 25 of which it connects and 6 of which the router moved to make way (``doc/dsrc_revd1_fix.png``). It adds, moves and resizes no cell. The chip tells revision D1 from revision D and C by ``REVISION``: 0x02 in revision D1, 0x01 in revisions C and D. Revisions C and D have the same function and cannot be told apart at the ports.
 
 .. list-table:: Masks of revision D1 against revision D (``make mask-diff-revd1``)
    :header-rows: 1
@@ -164,7 +164,7 @@ Revision D1. A start of the converter clears ``STATUS.overload`` and every ``OVE
    * - Unchanged
      - Activ, GatPoly, Cont, pSD, NWell and every other base layer, TopVia1, TopMetal1
 
-The fix was meant to change Metal1 to Metal3 and Via1 to Via2 only. The router took three of the loader's nets and one of the ring's onto Metal4 and Metal5 and moved four other nets there, so nine masks change (Gloxinia-DSRC specification, section Revisions D and D1). The hand-off views of revision D1 replace those of revision D in the chip as a set.
+The fix was meant to change Metal1 to Metal3 and Via1 to Via2 only. The router took two of the loader's nets and six of the ring's onto Metal4 or Metal5 and moved three other nets onto Metal4, so nine masks change (Gloxinia-DSRC specification, section Revisions D and D1). The hand-off views of revision D1 replace those of revision D in the chip as a set.
 
 Speed grade 160 MHz
 -------------------
@@ -194,13 +194,13 @@ The speed grade ``dsrc_160`` is revision A closed at a 6.25 ns core period, for 
      - ``dsrc.*.lib``
      - ``dsrc_160.*.lib``; the cell is still named ``dsrc``
    * - Power on the workload, typical corner
-     - 24.18 mW, of it 4.47 mW in the clock trees
-     - 26.46 mW, of it 5.14 mW in the clock trees
+     - 24.38 mW, of it 4.63 mW in the clock trees
+     - 26.67 mW, of it 5.32 mW in the clock trees
    * - Static drop at the chip's TopMetal2 crossings
-     - 0.089%
-     - 0.059%
+     - 0.073%
+     - 0.088%
 
-Time the chip at 6.25 ns with the grade's Liberty views, whose setup arcs, clock to output and port timing belong to its own layout. Revision A's views give the wrong figures for the grade even at 7.272 ns. The grade's link ports keep their registers at the pins, and its port registers sit within 0.052 ns of the mean clock arrival at the slow corner. The feed points of the drop analysis are revision A's 470 ``VDD`` and 441 ``VSS`` crossings. ``make handoff`` builds the grade's views into ``build/handoff/dsrc_160`` with the other three sets, and ``make handoff-160`` builds them alone.
+Time the chip at 6.25 ns with the grade's Liberty views, whose setup arcs, clock to output and port timing belong to its own layout. Revision A's views give the wrong figures for the grade even at 7.272 ns. The grade's link ports keep their registers at the pins, and its port registers sit within 0.070 ns of the mean clock arrival at the slow corner. The feed points of the drop analysis are revision A's 470 ``VDD`` and 441 ``VSS`` crossings. ``make handoff`` builds the grade's views into ``build/handoff/dsrc_160`` with the other three sets, and ``make handoff-160`` builds them alone.
 
 Compact derivative
 ------------------
@@ -224,8 +224,8 @@ The compact derivative ``dsrc_compact`` is for the smaller product of the chip f
      - x 10.08 to 2305.92, y 11.34 to 1300.32
      - x 10.08 to 1646.40, y 11.34 to 1315.44
    * - Utilization at the floorplan, cells, spares and SRAMs over the core
-     - 49.6%
-     - 65.33%
+     - 50.0%
+     - 65.27%
    * - Input link (west edge)
      - y 136.9 to 276.4 um
      - y 136.5 to 246.5 um
@@ -243,12 +243,12 @@ The pin edges, layers, widths and order along each edge are revision D1's, and e
 
 The SRAMs fill four rows across 89 to 92% of the width from the south edge up to y 950 um, and the logic of the burst engine, the ring node and the loader lies above them and in the strip east of them. The block's LEF obstructs Metal1 to TopMetal1 over the whole outline, as for the other levels, so the chip routes no wire across it.
 
-Supply. The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, as in the other levels, and the grid has no Metal5 over the logic. Sign-off feeds the straps at 295 VDD and 294 VSS points, the crossings with the chip's TopMetal2 grid of section Supply and the chip's TopMetal2 grid, with that grid's offsets counted from the derivative's own south edge (``signoff/dsrc_compact_feeds.toml``). The chip's VDD line centred at 1,325 um reaches only the top 5.5 um of the die and is not counted. The block draws revision D1's power on 73% of its area, so the current per feed point is about 1.4 times revision D1's. Sign-off gives 25.66 mW on the workload at the typical corner, against revision D1's 24.30 mW, and a static drop of 0.064% on VDD and 0.072% on VSS (run signoff-compact-2).
+Supply. The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, as in the other levels, and the grid has no Metal5 over the logic. Sign-off feeds the straps at 295 VDD and 294 VSS points, the crossings with the chip's TopMetal2 grid of section Supply and the chip's TopMetal2 grid, with that grid's offsets counted from the derivative's own south edge (``signoff/dsrc_compact_feeds.toml``). The chip's VDD line centred at 1,325 um reaches only the top 5.5 um of the die and is not counted. The block draws revision D1's power on 73% of its area, so the current per feed point is about 1.4 times revision D1's. Sign-off gives 26.17 mW on the workload at the typical corner, against revision D1's 24.50 mW, and a static drop of 0.061% on VDD and 0.069% on VSS (run signoff-compact-3).
 
 What differs from revision D1 for the chip:
 
 * the outline, every pin's place, the SRAM places and the feed points above, so the derivative's views replace no other level's;
-* the spares: 1,078 in 49 clusters, one in each of 8 by 6 tiles and one in the ring region, every unit within 224 um of a spare of each kind, against revision D's 836 in 38 clusters. Each spare flop is clocked from an ungated leaf of its domain, ``clk_ring`` in the ring region and ``clk_core`` elsewhere, with its data, scan and reset inputs tied low, so a metal fix that uses it needs no clock wire but must free its reset;
+* the spares: 1,078 in 49 clusters, one in each of 8 by 6 tiles and one in the ring region, every unit within 224 um of a spare of each kind, against revision D's 858 in 39 clusters. Each spare flop is clocked from an ungated leaf of its domain, ``clk_ring`` in the ring region and ``clk_core`` elsewhere, with its data, scan and reset inputs tied low, so a metal fix that uses it needs no clock wire but must free its reset;
 * the scan chains, of 948, 948, 947, 947, 947, 947, 947 and 219 flops, in the derivative's own placement order;
 * the clock trees, whose insertion delays and skew are in the clock report (``make clock-report-compact``), and the port timing in the Liberty views.
 
@@ -283,26 +283,26 @@ What differs for the chip is inside: the clock gates (179 against 80), the scan 
    :header-rows: 1
 
    * - Part
-     - Compact derivative (signoff-compact-2)
-     - Low-power spin (signoff-lp-3)
+     - Compact derivative (signoff-compact-3)
+     - Low-power spin (signoff-lp-4)
    * - Registers
-     - 10.874
+     - 10.900
      - 8.253
    * - SRAMs
      - 6.722
      - 6.722
    * - Clock trees
-     - 4.563
-     - 4.283
+     - 5.046
+     - 4.409
    * - Clock gates
-     - 0.171
-     - 0.326
+     - 0.172
+     - 0.328
    * - Other logic
-     - 3.333
-     - 3.286
+     - 3.325
+     - 3.135
    * - Total
-     - 25.663
-     - 22.869
+     - 26.165
+     - 22.847
 
 The hand-off views are the set ``build/handoff/dsrc_compact_lp`` (``make handoff-lp``). The cell is named ``dsrc`` in it too.
 
@@ -362,14 +362,14 @@ The drop is computed with each feed point as an ideal source. The drop of the ch
    * - Revision (run)
      - ``VDD``
      - ``VSS``
-   * - A (signoff-3)
-     - 0.089% (1.07 mV)
-     - 0.088% (1.05 mV)
-   * - B (signoff-revb-2)
-     - 0.089% (1.07 mV)
-     - 0.088% (1.05 mV)
+   * - A (signoff-4)
+     - 0.073% (0.88 mV)
+     - 0.055% (0.66 mV)
+   * - B (signoff-revb-3)
+     - 0.073% (0.88 mV)
+     - 0.055% (0.66 mV)
 
-The worst points are the same cells in both revisions, near the middle of the resampler group, so the ceded strip takes nothing from the drop.
+The worst points are the same cells in both revisions, clock buffers in the FIR group at about x 686 um and y 274 um, so the ceded strip takes nothing from the drop.
 
 
 TopMetal2
@@ -412,13 +412,13 @@ The block's own halos need no action from you, but they explain its layout. Cell
 Clocks
 ------
 
-The block has two clocks, each with its own port and tree. ``clk_core`` runs at 137.5 MHz (7.272 ns) and drives every unit but the ring node, and the 14 SRAMs. ``clk_ring`` runs at 25 MHz (40 ns), is asynchronous to ``clk_core`` and drives the 203 registers of the ring node (219 in revision C). Both clocks run at 40 ns in scan shift. The figures of this section are those of revisions A and B. Revision C's are in its sign-off report (``doc/signoff_excerpts/signoff-revc-2.txt``), and its port registers lie within 0.078 ns of the mean arrival.
+The block has two clocks, each with its own port and tree. ``clk_core`` runs at 137.5 MHz (7.272 ns) and drives every unit but the ring node, and the 14 SRAMs. ``clk_ring`` runs at 25 MHz (40 ns), is asynchronous to ``clk_core`` and drives the 203 registers of the ring node (219 in revision C). Both clocks run at 40 ns in scan shift. The figures of this section are those of revisions A and B. In revision C (run signoff-revc-5) the mean arrivals lie within 0.015 ns of revision A's, and its port registers lie within 0.142 ns of the mean arrival.
 
 The port budgets of the specification (section Timing budgets) are counted from the mean arrival of each clock at the block's registers, not from the clock pin. The block's insertion delay is therefore inside neither your share nor the block's. Time the chip so that ``clk_core`` reaches the block's registers when it reaches the source and receiver registers of the west and east links. In practice you drive the block's ``clk_core`` pin earlier than the neighbours' registers by the mean insertion delay in the table below, at each corner. The same holds for ``clk_ring`` and the ring neighbours, though a 20 ns budget leaves more room. The chip's share of each budget is 2.9 ns on the west link, 3.3 ns on the east link and 20 ns on the ring ports, and 20 ns on every port in scan shift.
 
 The tables give the insertion delay, from the clock pin to the clock pins of the registers, taken midway between early and late arrival. The port registers are the registers that the link, ring and scan ports reach, and their offset is their worst distance from the mean arrival. The SRAM clock pins are clocked early on purpose, up to 0.4 ns ahead of the register mean, to give their slow read paths room.
 
-.. list-table:: Mean clock arrival at the registers and worst port register offset, revision A (run signoff-3)
+.. list-table:: Mean clock arrival at the registers and worst port register offset, revision A (run signoff-4)
    :header-rows: 1
 
    * - Clock
@@ -428,36 +428,36 @@ The tables give the insertion delay, from the clock pin to the clock pins of the
      - Offset, ``shift`` (ns)
    * - ``clk_core``
      - slow, 1.08 V, 125 C
-     - 1.747
-     - 0.066 (123 registers)
+     - 1.581
+     - 0.062 (123 registers)
      - 0.125 (6,620 registers)
    * - ``clk_core``
      - typical, 1.2 V, 25 C
-     - 1.115
-     - 0.050
-     - 0.100
+     - 1.023
+     - 0.033
+     - 0.091
    * - ``clk_core``
      - fast, 1.32 V, -40 C
-     - 0.757
-     - 0.039
-     - 0.091
+     - 0.704
+     - 0.022
+     - 0.072
    * - ``clk_ring``
      - slow
-     - 1.690
-     - 0.029 (71 registers)
-     - 0.035 (203 registers)
+     - 1.681
+     - 0.037 (72 registers)
+     - 0.037 (203 registers)
    * - ``clk_ring``
      - typical
-     - 1.069
-     - 0.021
-     - 0.021
+     - 1.067
+     - 0.022
+     - 0.022
    * - ``clk_ring``
      - fast
-     - 0.717
-     - 0.021
-     - 0.022
+     - 0.718
+     - 0.015
+     - 0.015
 
-Sign-off holds the port registers to 0.5 ns of the mean on ``clk_core`` and 1.2 ns on ``clk_ring`` in ``func``, and to 1.2 ns in ``shift``, where every register is a port register through its chain. Its clock skew figure is 0.199 ns and the worst clock pin transition 58.3 ps at the typical corner (limit 150 ps). The mean arrival is the same in both modes. signoff-revb-2 gives the same figures on revision B, whose trees are those of revision A.
+Sign-off holds the port registers to 0.5 ns of the mean on ``clk_core`` and 1.2 ns on ``clk_ring`` in ``func``, and to 1.2 ns in ``shift``, where every register is a port register through its chain. Its clock skew figure is 0.196 ns and the worst clock pin transition 78.9 ps at the typical corner (limit 150 ps). The mean arrival is the same in both modes. signoff-revb-3 gives the same figures on revision B, whose trees are those of revision A.
 
 ``make clock-report`` and ``make clock-report-revb`` give the spread of the trees at the slow and fast corners. They extract the wires with the layout flow's rules, without sign-off's 12% added capacitance at the slow corner, so their arrivals are about 0.1 ns earlier there than sign-off's. The two revisions give the same figures to the picosecond, and both modes give the same arrivals.
 
@@ -507,7 +507,7 @@ Sign-off holds the port registers to 0.5 ns of the mean on ``clk_core`` and 1.2 
      - 0.683 / 0.691 / 0.700
      - 0.010
 
-The offset of a group is its worst distance from the register mean, and for the SRAMs it is how far the earliest SRAM clock pin comes ahead of it. The ``clk_core`` tree has 1,303 cells (72 of them clock gates) and the ``clk_ring`` tree 71 (8 clock gates).
+The offset of a group is its worst distance from the register mean, and for the SRAMs it is how far the earliest SRAM clock pin comes ahead of it. The ``clk_core`` tree has 1,346 cells (72 of them clock gates) and the ``clk_ring`` tree 61 (8 clock gates).
 
 
 Resets
@@ -545,7 +545,7 @@ The SRAM contents have no defined value at power-up, and no reset changes them. 
 Scan
 ----
 
-Every flop of the block is a scan flop (``sg13g2_sdfrbp_1``), 6,823 in all in revisions A and B and 6,850 in revision C, on eight chains. Each chain holds the flops of one clock only, so no chain crosses between the clocks. The chains of revisions A and B are the same, because revision B changes no cell. Revision C puts its 11 new ``clk_core`` flops into chains 1 and 2 and its 16 new synchroniser flops into chain 7, so those chains hold 955, 948 and 219 flops there.
+Every flop of the block is a scan flop (``sg13g2_sdfrbp_1``), 6,823 in all in revisions A and B and 6,850 in revision C, on eight chains. Each chain holds the flops of one clock only, so no chain crosses between the clocks. The chains of revisions A and B are the same, because revision B changes no cell. Revision C puts its 11 new ``clk_core`` flops into chains 1 and 2 and its 16 new synchroniser flops into chain 7, so those chains hold 952, 951 and 219 flops there.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -573,9 +573,27 @@ Every flop of the block is a scan flop (``sg13g2_sdfrbp_1``), 6,823 in all in re
 
 For the whole scan test you hold ``test_mode`` at 1. It makes each reset synchroniser pass its reset port straight through, so the reset ports act on the flops directly, and you must hold both reset ports high while you shift. Assert ``scan_en`` to shift and release it to capture. ``scan_en`` also drives the test enable of every clock gate, which keeps the gated clocks running during shift. Shift both clocks at 25 MHz (40 ns). The tester may drive both clocks from one source.
 
-The block is timed for this in mode ``shift``: both clocks at 40 ns, ``test_mode`` held at 1, and every port, ``scan_en`` included, with a 20 ns budget. ``scan_en`` reaches registers of both clocks and is timed against each. Capture is timed only at 40 ns. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
+The block is timed for this in mode ``shift``: both clocks at 40 ns, ``test_mode`` held at 1, and every port, ``scan_en`` included, with a 20 ns budget. ``scan_en`` reaches registers of both clocks and is timed against each. Capture is timed only at 40 ns. Hold between the two clocks is timed at both corners, so a capture cycle in which both clocks are pulsed together from one source is safe on every path from one clock to the other, except into the first flop of a synchroniser. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
 
-The first flop of each synchroniser captures a signal from the other clock, so its value after a capture cycle is unknown. Treat those flops as unknown in your patterns. No chain ends on one, so an unknown never drives a ``scan_out`` pin in the first shift cycle.
+The first flop of each synchroniser captures a signal from the other clock, so its value after a capture cycle is unknown. Treat these flops as unknown in your patterns. Their instance names in the hand-off netlist begin with the names below. No chain ends on one, so an unknown never drives a ``scan_out`` pin in the first shift cycle.
+
+.. list-table:: Flops unknown after a capture cycle
+   :header-rows: 1
+
+   * - Flop
+     - Clock
+     - Levels
+   * - ``u_loader.u_request_sync.stage1``, ``u_loader.u_run_sync.stage1``, ``u_loader.u_ring_alive_sync.stage1``
+     - ``clk_core``
+     - all
+   * - ``u_ring.u_acknowledge_sync.stage1``, ``u_ring.u_running_sync.stage1``, ``u_ring.u_overload_sync.stage1``,
+       ``u_ring.u_frame_error_sync.stage1``, ``u_ring.u_core_alive_sync.stage1``
+     - ``clk_ring``
+     - all
+   * - ``u_ring.u_overload0_sync.stage1`` to ``u_ring.u_overload7_sync.stage1``
+     - ``clk_ring``
+     - revision C and the levels built from its function (revisions D and D1, the compact derivative and the
+       low-power spin)
 
 No scan description file is handed off. The chain order is in the hand-off netlist, from ``scan_in[k]`` through the scan inputs of the flops to ``scan_out[k]``. ``make scan-shift`` shifts a pattern through every chain of a netlist in simulation. It passed on revision A in run release-1 and on the routed netlists of revisions B and C (``make scan-shift-revb``, ``make scan-shift-revc``), each chain in exactly its length.
 
@@ -606,7 +624,7 @@ Metal fill and density. The layout has no metal fill, and the kit's density rule
      - at least 15%
      -
 
-Antennas. Sign-off checks antennas by the rules of the kit's technology LEF, and the three revisions pass with 4 antenna diodes, which revision C keeps. The kit's antenna deck, made stricter as the kit's notes describe so that a diode reached only through a higher metal does not count, finds no marker in any of the three GDS files (``make antenna-strict``, runs antenna-1 and antenna-2). A chip wire that reaches an input pin adds to the antenna of the gates behind it, so the chip's router needs the antenna figures that the hand-off LEF gives for each pin.
+Antennas. Sign-off checks antennas by the rules of the kit's technology LEF, and the three revisions pass with 2 antenna diodes, which revision C keeps. The kit's antenna deck, made stricter as the kit's notes describe so that a diode reached only through a higher metal does not count, finds no marker in any of the three GDS files (``make antenna-strict``, runs antenna-1 and antenna-2). A chip wire that reaches an input pin adds to the antenna of the gates behind it, so the chip's router needs the antenna figures that the hand-off LEF gives for each pin.
 
 TopMetal2 grid. Draw the grid of section Supply and the chip's TopMetal2 grid, with its TopVia2.
 
@@ -622,46 +640,46 @@ Sign-off computes the power at the typical corner (1.2 V, 25 C) in mode ``func``
    :header-rows: 1
 
    * - Part
-     - Revision A, signoff-3
-     - Revision B, signoff-revb-2
-     - Speed grade, signoff-160-2, at 6.25 ns
-     - Revision D, signoff-revd-2
-     - Compact derivative, signoff-compact-2
-     - Low-power spin, signoff-lp-3
+     - Revision A, signoff-4
+     - Revision B, signoff-revb-3
+     - Speed grade, signoff-160-3, at 6.25 ns
+     - Revision D, signoff-revd-4
+     - Compact derivative, signoff-compact-3
+     - Low-power spin, signoff-lp-4
    * - Total
-     - 24.18
-     - 24.18
-     - 26.46
-     - 24.29
-     - 25.66
-     - 22.87
+     - 24.38
+     - 24.38
+     - 26.67
+     - 24.50
+     - 26.17
+     - 22.85
    * - Internal
-     - 19.42
-     - 19.42
-     - 21.36
-     - 19.50
-     - 20.06
-     - 17.36
+     - 19.69
+     - 19.69
+     - 21.43
+     - 19.77
+     - 20.48
+     - 17.56
    * - Switching
-     - 4.75
-     - 4.75
-     - 5.09
-     - 4.78
-     - 5.59
-     - 5.49
+     - 4.68
+     - 4.68
+     - 5.23
+     - 4.72
+     - 5.67
+     - 5.27
    * - Leakage
      - 0.012
      - 0.012
      - 0.012
      - 0.012
-     - 0.012
+     - 0.013
      - 0.013
    * - Registers
-     - 10.28
-     - 10.28
-     - 11.43
-     - 10.36
-     - 10.87
+     - 10.35
+     - 10.35
+     - 11.35
+     - 10.44
+     - 10.90
      - 8.25
    * - SRAMs
      - 6.73
@@ -671,57 +689,57 @@ Sign-off computes the power at the typical corner (1.2 V, 25 C) in mode ``func``
      - 6.72
      - 6.72
    * - Clock trees and gates
-     - 4.47
-     - 4.47
-     - 5.14
-     - 4.50
-     - 4.73
-     - 4.61
+     - 4.63
+     - 4.63
+     - 5.32
+     - 4.66
+     - 5.22
+     - 4.74
    * - Other logic
-     - 2.70
-     - 2.70
-     - 2.78
-     - 2.70
+     - 2.67
+     - 2.67
+     - 2.89
+     - 2.67
      - 3.33
-     - 3.29
+     - 3.14
 
 .. list-table:: Power by unit on the workload run, typical corner (mW, ``scripts/power_parts.py``)
    :header-rows: 1
 
    * - Unit
-     - Revision D, signoff-revd-2
-     - Compact derivative, signoff-compact-2
-     - Low-power spin, signoff-lp-3
+     - Revision D, signoff-revd-4
+     - Compact derivative, signoff-compact-3
+     - Low-power spin, signoff-lp-4
    * - Resampler
-     - 11.27
-     - 11.81
-     - 11.16
+     - 11.42
+     - 11.98
+     - 11.12
    * - FIR and tables
-     - 4.56
-     - 4.34
-     - 4.10
+     - 4.45
+     - 4.48
+     - 3.95
    * - Noise shaper
-     - 3.44
-     - 4.15
-     - 3.25
+     - 3.69
+     - 4.23
+     - 3.13
    * - CIC interpolator
-     - 1.54
-     - 1.55
-     - 1.26
+     - 1.53
+     - 1.59
+     - 1.32
    * - Input and history
-     - 1.60
-     - 1.49
-     - 1.25
+     - 1.65
+     - 1.58
+     - 1.43
    * - Loader, output, burst engine, ring node, resets
-     - 1.89
-     - 1.74
-     - 1.35
+     - 1.75
+     - 1.86
+     - 1.36
    * - Spares
      - 0
-     - 0.57
-     - 0.49
+     - 0.46
+     - 0.54
 
-The parts of each set add up to the total, and ``scripts/power_parts.py`` splits sign-off's power by instance into them, with the clock gates counted with the trees here. Cells that the flow adds count with the unit that they drive. The activity comes from a simulation without cell delays, so glitch power is left out. Revision D's spares draw nothing, since their clocks are tied, while each of the compact derivative's 49 spare flops is clocked from a leaf of the tree. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. The speed grade's workload runs at 6.25 ns. It took 1.614 ms against revision A's 1.690 ms, only 4.5% shorter, because part of it runs on the 40 ns ring clock, and its energy was 4.5% higher (42.7 uJ), so its power is 9% above revision A's and not the 16% of the clock ratio. A chip that runs the block at full rate for longer should scale revision A's core power by the clock ratio instead. Power at the slow and fast corners has not been computed.
+The parts of each set add up to the total, and ``scripts/power_parts.py`` splits sign-off's power by instance into them, with the clock gates counted with the trees here. Cells that the flow adds count with the unit that they drive. The activity comes from a simulation without cell delays, so glitch power is left out. Revision D's spares draw nothing, since their clocks are tied, while each of the compact derivative's 49 spare flops is clocked from a leaf of the tree. Revision B has the same netlist and activity, and only the wires of its 18 ring nets differ, so its parts match revision A's. The speed grade's workload runs at 6.25 ns. It takes 1.614 ms against revision A's 1.690 ms, only 4.5% shorter, because part of it runs on the 40 ns ring clock, and its energy is 4.5% higher (43.0 uJ against 41.2 uJ), so its power is 9% above revision A's and not the 16% of the clock ratio. A chip that runs the block at full rate for longer should scale revision A's core power by the clock ratio instead. Power at the slow and fast corners has not been computed.
 
 
 Hand-off views
@@ -775,20 +793,20 @@ The eight sets of views are built, and the view check passes on each with 8 of 8
 What was run
 ------------
 
-The five revisions, the speed grade, the compact derivative and its low-power spin went through the whole sign-off on their GDS with the same limits, in both modes at every corner, and all passed. Revision B's first run, signoff-revb-1, passed every check but ``record``, because the run table had no row for ``dsrc_revb`` yet. signoff-revb-2 recorded the row and passed. Revision C's first whole run, signoff-revc-1, failed in ``mutants`` on a testbench check that needs the RTL's hierarchy, and signoff-revc-2 passed on the layout of run revc-3 (``runs/revc_first.rst``). The speed grade's first run, signoff-160-1, passed every check but ``record``, and signoff-160-2 recorded its row and passed (``runs/grade_160.rst``). Revision D's run signoff-revd-1 passed every check but ``record``, and signoff-revd-2 recorded its row and passed. Revision D1's first run stopped on its bench configuration, and signoff-revd1-1 recorded its row and passed (``runs/revd_first.rst``). The compact derivative's first run, signoff-compact-1, failed on setup in the noise shaper's loop on a layout routed without the last repair, and signoff-compact-2 recorded its row and passed on the layout of run compact-25 (``runs/compact_first.rst``). The low-power spin's first run, signoff-lp-1, failed ``electrical`` by one buffer's load, and signoff-lp-2 failed setup in the shaper loop and the clock slew at one register; signoff-lp-3 recorded its row and passed on the layout of run lp-9 (``runs/compact_lp_first.rst``).
+Each level's present layout went through the whole sign-off on its GDS with the same limits, in both modes at every corner, and passed: revision A in run signoff-4, revision B in signoff-revb-3, revision C in signoff-revc-5, the speed grade in signoff-160-3, revision D in signoff-revd-4, revision D1 in signoff-revd1-3, the compact derivative in signoff-compact-3 and the low-power spin in signoff-lp-4. The run records give the earlier runs.
 
 .. list-table:: Sign-off of the five revisions, the speed grade, the compact derivative and its low-power spin
    :header-rows: 1
 
    * - Figure
-     - Revision A (signoff-3)
-     - Revision B (signoff-revb-2)
-     - Revision C (signoff-revc-2)
-     - Speed grade (signoff-160-2)
-     - Revision D (signoff-revd-2)
-     - Revision D1 (signoff-revd1-1)
-     - Compact derivative (signoff-compact-2)
-     - Low-power spin (signoff-lp-3)
+     - Revision A (signoff-4)
+     - Revision B (signoff-revb-3)
+     - Revision C (signoff-revc-5)
+     - Speed grade (signoff-160-3)
+     - Revision D (signoff-revd-4)
+     - Revision D1 (signoff-revd1-3)
+     - Compact derivative (signoff-compact-3)
+     - Low-power spin (signoff-lp-4)
    * - Verdict
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 31 checks passed
@@ -799,23 +817,23 @@ The five revisions, the speed grade, the compact derivative and its low-power sp
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 31 checks passed
    * - Worst setup or recovery slack, slow corner
-     - +0.779 ns (recovery, setup alone +0.982 ns)
-     - +0.779 ns
-     - +0.762 ns (recovery, setup alone +0.981 ns)
-     - +0.309 ns at 6.25 ns (setup, recovery +0.920 ns)
-     - +0.760 ns
-     - +0.760 ns
-     - +0.444 ns (setup, recovery +3.139 ns)
-     - +0.431 ns (setup, recovery +1.910 ns)
+     - +0.966 ns (setup, recovery +2.022 ns)
+     - +0.966 ns (setup, recovery +2.022 ns)
+     - +0.966 ns (setup, recovery +1.993 ns)
+     - +0.120 ns at 6.25 ns (setup, recovery +0.566 ns)
+     - +0.966 ns (setup, recovery +1.993 ns)
+     - +0.966 ns (setup, recovery +1.993 ns)
+     - +0.285 ns (setup, recovery +1.691 ns)
+     - +0.484 ns (setup, recovery +2.965 ns)
    * - Hold slack, fast corner
-     - +0.031 ns
-     - +0.031 ns
-     - +0.032 ns
-     - +0.059 ns
-     - +0.032 ns
-     - +0.032 ns
-     - +0.085 ns
+     - +0.047 ns
+     - +0.047 ns
+     - +0.048 ns
      - +0.098 ns
+     - +0.048 ns
+     - +0.048 ns
+     - +0.093 ns
+     - +0.090 ns
    * - DRC, LVS, antennas
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
@@ -824,32 +842,32 @@ The five revisions, the speed grade, the compact derivative and its low-power sp
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
      - 0 markers, clean, 0 faults
-     - clean
+     - 0 markers, clean, 0 faults
    * - Static drop
-     - 0.089% on ``VDD``
-     - 0.089% on ``VDD``
-     - 0.089% on ``VDD``
-     - 0.059% on ``VSS``
-     - 0.089% on ``VDD``
-     - 0.089% on ``VDD``
-     - 0.072% on ``VSS``
-     - 0.077%
+     - 0.073% on ``VDD``
+     - 0.073% on ``VDD``
+     - 0.073% on ``VDD``
+     - 0.088% on ``VDD``
+     - 0.073% on ``VDD``
+     - 0.073% on ``VDD``
+     - 0.069% on ``VSS``
+     - 0.066% on ``VDD``
    * - Power on the workload
-     - 24.18 mW
-     - 24.18 mW
-     - 24.29 mW
-     - 26.46 mW at 6.25 ns
-     - 24.29 mW
-     - 24.30 mW
-     - 25.66 mW
-     - 22.87 mW
+     - 24.38 mW
+     - 24.38 mW
+     - 24.50 mW
+     - 26.67 mW at 6.25 ns
+     - 24.50 mW
+     - 24.50 mW
+     - 26.17 mW
+     - 22.85 mW
    * - Standard cells moved against the revision before
      -
      - 0
-     - 0, with 168 added and 86 removed
+     - 0, with 184 added and 73 removed
      - its own placement, in revision A's outline and pins
-     - 0, with 836 spares added
-     - 0, none added, 30 nets rerouted
+     - 0, with 858 spares added (741 by sign-off's count)
+     - 0, none added, 31 nets rerouted
      - its own placement and outline
      - its own placement, in the compact's outline and pins
 

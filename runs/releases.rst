@@ -129,6 +129,16 @@ Each own check runs with its failing case. Independent steps run side by side in
      - an otherwise idle machine, with the mask list's cases the longest lane (475 s from 259 s on) and the
        compact lane, with the spin, taking 275 s; the same steps as at 7d77ab8 ran faster throughout, for reasons
        not looked into
+   * - 44a8059, clean clone, the eight levels laid out again
+     - 73 passed, 1 failed
+     - 2,309 s
+     - three whole sign-off runs shared the machine; the mask list's cases failed, because the moved Metal2 wire of
+       the case lay under other Metal2 shapes on the new layout (``stop_and_shift_hold.rst``)
+   * - d1dc174, clean clone, with the mended mask case
+     - 74 passed
+     - 2,642 s
+     - two or three whole sign-off runs and the own checks shared the machine, and the mask list's cases were the
+       longest lane (1,735 s)
 
 CI does not run the whole sign-off of any layout (routing, parasitics, timing at every corner, DRC, LVS, drop,
 gate-level simulation and the record), the speed grade's testbench at 6.25 ns, the own checks on the grade's

@@ -422,6 +422,87 @@ does not give the figure. The record of each run is the file named in the first 
      - -
      - 0
      - seven routed DEFs as in release 1.4, the spin's as in lp-9; own checks 53 of 53
+   * - route-2, revb-2 (``stop_and_shift_hold.rst``)
+     - 16ead59
+     - revision A from synthesis with the mended RTL and the new shift constraints, revision B on it
+     - +0.788 flow
+     - 0
+     - +0.069 fast, flow
+     - 101 tracks on 36 edges (A)
+     - 0
+     - 42,452 cells, 44.8% routed (A), 49.6% (B)
+   * - timing-160-1, timing-160-2 (``stop_and_shift_hold.rst``)
+     - grade layouts without and with the routed-layout repair
+     - sign-off's timing checks alone
+     - -0.059, then +0.120 at 6.25 ns
+     - -0.059, then 0
+     - +0.052, then +0.098 fast
+     - -
+     - -
+     - one failing endpoint, a coefficient memory read
+   * - 160-2 (``stop_and_shift_hold.rst``)
+     - 16ead59
+     - speed grade from synthesis, routed and repaired against sign-off's slow corner
+     - +0.113 flow
+     - 0
+     - +0.098 fast, flow
+     - 1 track on 1 edge
+     - 0
+     - revision A's outline, pins and memories
+   * - signoff-revc-3, signoff-revc-4 (``stop_and_shift_hold.rst``)
+     - earlier revision C layouts of this round
+     - whole sign-off, stopped: clock slew 241.53 ps at typ (limit 150); then LVS on a GDS older than the DEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no verdict
+   * - signoff-revd-3, signoff-revd1-2 (``stop_and_shift_hold.rst``)
+     - revisions D and D1 on the revision C whose copied gate sat on ``ring_in_frame``
+     - whole sign-off, stopped after port_buffers failed on revision D
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no verdict
+   * - revc-4, revd-2, revd1-11 (``stop_and_shift_hold.rst``)
+     - 16ead59
+     - revision C's ECO, revision D's spares and revision D1's fix on the rebuilt revision B
+     - +0.787 flow
+     - 0
+     - +0.069 fast, flow
+     - -
+     - 0
+     - 184 cells added and 73 removed (C), 858 spares in 39 clusters (D), 31 nets changed (D1)
+   * - compact-26, lp-10 (``stop_and_shift_hold.rst``)
+     - 16ead59
+     - the compact derivative from synthesis in its released memory channels, the spin on it
+     - +0.526 (compact), +0.377 (spin) flow
+     - 0
+     - +0.093 (compact), +0.099 (spin) fast, flow
+     - 59 tracks on 48 edges (compact), 237 on 148 (spin)
+     - 0
+     - pins, memories and feed points as in release 1.5
+   * - signoff-4, signoff-revb-3, signoff-compact-3, signoff-lp-4 (``stop_and_shift_hold.rst``)
+     - 16ead59 layouts
+     - whole sign-off with ``--record``, PASS
+     - +0.966 (A, B), +0.285 (compact), +0.484 (spin)
+     - 0
+     - +0.047 (A, B), +0.093 (compact), +0.090 (spin), fast
+     - -
+     - 0
+     - 24.38 mW (A), 26.17 mW (compact), 22.85 mW (spin)
+   * - signoff-revc-5, signoff-160-3, signoff-revd-4, signoff-revd1-3 (``stop_and_shift_hold.rst``)
+     - 16ead59 layouts
+     - whole sign-off with ``--record``, PASS
+     - +0.966 (C), +0.120 at 6.25 ns (grade), +0.966 (D), +0.966 (D1)
+     - 0
+     - +0.048 (C), +0.098 (grade), +0.048 (D), +0.048 (D1), fast
+     - -
+     - 0
+     - 24.50 mW (C), 26.67 mW (grade), 24.50 mW (D), 24.50 mW (D1)
 
 Sign-off resources
 ------------------
@@ -506,6 +587,12 @@ the peak is an upper bound. ``make signoff`` measures every run into ``build/mea
      - 3,607 s and 3,172 s
      - 4.92 and 5.83
      - 13.8 and 14.5 GiB
+   * - the eight runs of ``stop_and_shift_hold.rst`` (signoff-4 to signoff-lp-4), with ``--record``
+     - one to two others, with flows, own checks or CI beside them
+     - 7
+     - 3,009 to 5,506 s
+     - 3.61 to 5.33
+     - 13.5 to 15.1 GiB
    * - the eight runs of release-7 (release bars)
      - one other of them
      - 7
