@@ -2,7 +2,7 @@ A stop inside the start sequence, and hold across the clocks in mode shift
 ==========================================================================
 
 Two faults of release 1.5 changed the RTL and the scan constraints of every level. Each level was laid out once
-more from commit a50e751 and signed off again. This record gives the faults, the five further faults that the new
+more from commit 16ead59 and signed off again. This record gives the faults, the six further faults that the new
 layouts showed on the way, and the results.
 
 The faults
@@ -74,6 +74,12 @@ Revision C's ECO hung five new flops on a leaf whose buffer the tree builder had
 the whole sign-off of that layout reported a register clock slew of 241.53 ps at the typical corner (limit 150
 ps, 8 of 6,850 pins over). The run was stopped there. New flops now hang only on leaves of ``sg13g2_buf_4`` or
 stronger.
+
+The whole sign-off of revision D on that revision C then failed ``port_buffers``: "1 ports meet logic with no buffer
+or pad between: ring_in_frame". Revision C's cone copy offered each copied pin every old net of equal value, the
+input port's own net among them, and joined ``eco_260/B1`` to ``ring_in_frame`` beside its port buffer. Input port
+nets no longer enter that index (commit 16ead59), the pin takes the buffered ``net6273``, and the runs of revisions
+D and D1 on the earlier layout were stopped.
 
 CI on a clean clone of 44a8059 failed one step of 74: the mask comparison's case that moves a Metal2 wire 0.2 um
 north chose a wire whose old and new strips other Metal2 shapes cover, so the merged layer did not change and
